@@ -188,7 +188,7 @@ offset name         access function
 0x014  BASE         RW     tile memory base address; bits [4:0] read 0. Reset 0
 0x018  BIST_STATUS  RO     bit 0: done; bit 1: pass; bit 2: running
 0x01C  BIST_FAIL    RO     fail bit of macro ``4*tile+k`` at bit ``4*tile+k``
-0x100  COUNTERS     RW     tile ``i``, counter ``c`` at ``0x100 + 0x20*i + 4*c``
+0x100  COUNTERS     RO/WC  tile ``i``, counter ``c`` at ``0x100 + 0x20*i + 4*c``; a write clears
 ====== ============ ====== ===========================================================================
 
 Culling is enabled for a block of tile ``i`` when CONTROL bit 0 and bit ``8+i`` are both set at
@@ -200,7 +200,13 @@ COMMAND starts one operation on the records: save, restore or clear. A write is 
 sets STATUS.rejected, when more than one of the three bits is set, or when STATUS.busy is set.
 A write with none of them set does nothing. STATUS.busy is high from the accepted write until
 the operation has finished; STATUS.done is then set. STATUS.init is high while the records are
-cleared after ``rst_n``, and STATUS.busy is high with it.
+cleared after ``rst_n``, and STATUS.busy is high with it. STATUS.busy and STATUS.init also read 1
+while the ``clk`` domain is in reset. STATUS.busy is high from a BIST request until the run has
+cleared the records. Neither the clear after reset, nor BIST, nor an operation abandoned by
+``rst_n`` sets STATUS.done.
+
+A block taken after the write response of a CONTROL write uses the new value. A block taken
+before it may use either value.
 
 Counters, one set per tile, 32 bits, wrapping:
 
@@ -236,8 +242,13 @@ BIST_RUN       0x3    1           Update-DR with bit 0 set starts March C- on ev
 BIST_STATUS    0x4    34          bit 0: done; bit 1: pass; bits [33:2]: BIST_FAIL
 =============  =====  ==========  ===============================================================
 
-Every other code selects BYPASS. The status is captured in Capture-DR. Until the first BIST run
-after ``rst_n`` ends, done and pass read 0.
+Every other code selects BYPASS. Capture-IR loads 0b0001. The status is captured in
+Capture-DR. Until the first BIST run after ``rst_n`` ends, done and pass read 0.
+
+Neither ``trst_n`` nor ``rst_n`` starts a BIST run. A BIST_RUN update while ``rst_n`` is asserted
+is lost, one during a BIST run is ignored, and one during save, restore, clear or the clear
+after reset waits for that operation to finish. In shift and capture modes ``trst_n`` is
+asserted only while ``clk`` is stopped, since it clears ``test_mode``.
 
 Shared resources: outcome and order
 -----------------------------------
@@ -251,8 +262,11 @@ spacing                                        (sequential order); the later blo
 blocks for different tiles                     independent; no order between tiles
 COMMAND (save, restore, clear) during traffic  the rasterizer streams are held; blocks already
                                                taken finish with the records as they were; the
-                                               operation runs once every tile and record path
-                                               is empty, then the streams are released
+                                               operation runs once every block already taken
+                                               has returned its update and that update is
+                                               written, then the streams are released; quads
+                                               of those blocks go on to the shader cores
+                                               during the operation
 BIST_RUN during traffic                        as for COMMAND; March C- ends by clearing every
                                                record to 0xFFFF
 BIST_RUN during save, restore or clear         the operation finishes first, then BIST runs
@@ -292,9 +306,13 @@ reset              minimum length              effect of this reset alone
 No port accepts a transfer while the logic behind it is in reset: ``rast_ready``, ``sc_valid``
 and ``tm_req_valid`` are low while ``rst_n`` is low, and ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while ``s_axi_aresetn`` is low.
-These outputs are gated by the reset itself, so they fall in the cycle in which the reset is
-asserted and not one edge later. An access in the first cycle after a reset ends is served
-normally, except that ``rast_ready`` stays low until the records have been cleared.
+``rast_ready``, ``sc_valid`` and ``tm_req_valid`` are registers reset by the synchronized
+``rst_n`` one edge ahead of the logic behind them: they are low from the first ``clk`` edge
+after ``rst_n`` falls, and that logic is reset from the next edge. A block or quad transfer
+completed at that first edge is discarded with the rest of the work in flight. The AXI4-Lite
+ready and valid outputs are gated by ``s_axi_aresetn`` itself, so they are low in every cycle in
+which it is low. An access in the first cycle after a reset ends is served normally, except that
+``rast_ready`` stays low until the records have been cleared.
 
 Tile ports
 ----------
