@@ -1,0 +1,154 @@
+Integration notes
+=================
+
+Euphrates-ZCULL is delivered as the hardened top ``zcull``, which contains eight placed copies
+of the hardened tile ``zcull_tile`` and 32 record SRAMs. It serves eight shader cores, one per
+tile, and needs a rasterizer, the chip's tile memory, an AXI4-Lite master and a place on the
+chip's TAP chain. Ports, registers and reset behaviour are specified in the Interface document,
+and the design in the Euphrates-ZCULL specification.
+
+Clocks
+------
+
+===============  ==============================================================================
+input            what the chip provides
+===============  ==============================================================================
+``clk``          the core clock, 1.45 GHz (690 ps) in operation and BIST, 200 MHz from the tester
+                 in scan shift
+``axi_clk_en``   the chip's divide-by-two phase, high in the ``clk`` cycle before each rising edge
+                 of the chip's AXI clock, and running whenever ``clk`` runs
+``tck``          the TAP clock, 50 MHz, asynchronous to ``clk``
+===============  ==============================================================================
+
+The block makes its ``axi_clk`` by gating ``clk`` with ``axi_clk_en``, so the chip's AXI clock
+must be ``clk`` divided by two, with its rising edges on the ``clk`` edges that follow each cycle
+in which ``axi_clk_en`` is high. The AXI4-Lite ports are timed against that clock with 550 ps of
+its 1380 ps outside the block. In scan shift the gate is held open by ``scan_en``, and
+``axi_clk_en`` is not used.
+
+Resets
+------
+
+=================  ==========================  ==================================================
+reset              minimum length              condition
+=================  ==========================  ==================================================
+``rst_n``          8 ``clk`` cycles            ``clk`` running, asserted at any time
+``s_axi_aresetn``  4 ``axi_clk`` cycles        synchronous to the AXI clock, ``axi_clk_en``
+                                               running
+``trst_n``         one ``tck`` period          asserted at any time
+=================  ==========================  ==================================================
+
+The three resets are independent and may be asserted and released in any order. After power-up
+all three are asserted with ``clk`` and ``axi_clk_en`` running. After ``rst_n`` is released the
+block clears every record, which takes 64 cycles after the reset has passed its synchronizer,
+and ``rast_ready`` stays low until then. Software can wait for STATUS.init to fall. CONTROL
+resets to 0, so every tile forwards all covered quads without culling until software sets the
+global enable and the tile enables. BASE must be written before the first save or restore.
+
+``test_mode`` changes only while ``clk`` is stopped. The tester therefore loads SCAN_MODE, and
+asserts ``trst_n`` in a test mode, only with ``clk`` stopped.
+
+Rasterizer and shader cores
+---------------------------
+
+Each tile has one valid/ready block stream from the rasterizer and one valid/ready quad stream to
+its shader core. The rasterizer must hold a block until it transfers, and must expect
+``rast_ready`` to fall at any time, because save, restore, clear and BIST hold the streams. A
+shader core may hold ``sc_ready`` low for any time. Its transfer stays unchanged until it is
+taken, quads arrive in the order of their blocks, and a block with no surviving quad sends
+nothing. The rasterizer is adjacent to the north edge and is given 275 ps of the cycle outside
+the block. The shader cores are across the GPU and are given 345 ps.
+
+Tile memory
+-----------
+
+The block saves and restores its 512 records in a 16 KiB region at BASE, one 256-bit record per
+request at ``BASE + 32*(64*tile + position)``. The tile memory must meet these rules:
+
+- Requests transfer with valid/ready, and a write gets no response.
+- Every read gets exactly one response, in request order, and responses have no backpressure.
+- The memory accepts up to 16 outstanding reads.
+- No response follows ``rst_n`` for a request made before it. This holds when the memory side
+  is reset with the block's ``rst_n``.
+
+The tile memory is given 310 ps of the cycle outside the block, on the east edge.
+
+AXI4-Lite
+---------
+
+The slave has a 12-bit address (a 4 KiB window) and 32-bit data, handles one write and one read
+at a time, and responds OKAY to every access. The registers are listed in Interface, section
+Registers. BIST status is readable there as well as through the TAP.
+
+TAP
+---
+
+The block's TAP is one device on the chip's IEEE 1149.1 chain, and its position in the chain is
+the chip team's choice. The chip's chain description needs the following.
+
+====================  ==========================================================================
+item                  value
+====================  ==========================================================================
+instruction register  4 bits, loads IDCODE in Test-Logic-Reset
+BYPASS                code 0xF (and every unused code), 1 bit
+IDCODE                code 0x1, 32 bits, the parameter ``IDCODE`` (default 0x1A7C_E0F1), to be set
+                      by the chip team
+``tdo``               changes on the falling edge of ``tck``
+boundary scan         none
+====================  ==========================================================================
+
+The TAP ports are given 8 ns of the 20 ns ``tck`` period outside the block.
+
+BIST
+~~~~
+
+BIST runs March C- on all 32 SRAMs in the functional clock setup (``test_mode`` at 0, ``clk`` at
+690 ps and ``axi_clk_en`` running). It holds the rasterizer streams while it runs and clears every
+record at its end.
+
+====  ===========================================  =========================================
+step  TAP action                                   effect
+====  ===========================================  =========================================
+1     shift 0x3 (BIST_RUN) into the IR             selects the 1-bit BIST_RUN register
+2     shift 1 into the DR, then Update-DR          starts the run once the loop has drained
+3     shift 0x4 (BIST_STATUS) into the IR          selects the 34-bit status register
+4     Capture-DR, shift 34 bits out                bit 0 done, bit 1 pass, bits [33:2] the
+                                                   fail bits of macros 0 to 31
+5     repeat step 4 until done reads 1             pass reads 1 when every macro passed
+====  ===========================================  =========================================
+
+Fail bit ``4*tile+k`` belongs to macro k of that tile.
+
+Scan
+~~~~
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en``.
+Chains 2i and 2i+1 pass through tile i. The tester stops ``clk``, sets SCAN_MODE (code 0x2) to 1
+through the TAP, then shifts at 200 MHz with ``scan_en`` high and captures at speed with
+``scan_en`` low. Every port but the TAP is given 2 ns of the 5 ns shift cycle outside the block.
+``scan_out`` is held at 0 while ``scan_en`` is low.
+
+Hand-off views
+--------------
+
+==================================  ========================================================
+view                                contents
+==================================  ========================================================
+GDS                                 the top with its tiles and SRAMs merged
+tile abstract LEF                   ``zcull_tile`` pins and blockages
+Liberty                             ``zcull_tile`` timing model at the slow, typical and
+                                    fast corners
+netlists                            the routed netlists of the top and the tile
+SPEF                                parasitics of both levels at each corner
+SDC                                 one file per mode: func, shift, capture and bist for the
+                                    top, func, shift and capture for the tile
+scan chain table                    the 16 chains with their ports and lengths
+BIST instruction table              the sequence above
+==================================  ========================================================
+
+These views will come with the layout, built by the Makefile from a clean checkout. The BIST
+instruction table is the sequence given above.
+
+The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
+corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is
+counted at 2 mW.
