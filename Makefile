@@ -1,0 +1,224 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BLOCK ?= zcull_tile
+BLOCKS := zcull_tile zcull
+
+include tools/tools.mk
+
+B := build/$(BLOCK)
+
+# platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+
+cell_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export SLOW_LIBS := $(strip $(call cell_libs,SS))
+export FAST_LIBS := $(strip $(call cell_libs,FF))
+export TYPICAL_LIBS := $(strip $(call cell_libs,TT))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The SRAM's energies are taken out of the run-time copy of its Liberty, see the script.
+SRAM := fakeregfile_64x64
+SRAM_LIB := build/lib/$(SRAM).lib
+
+# blocks
+zcull_tile_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
+zcull_tile_BLACKBOXES :=
+zcull_tile_MACRO_LEFS :=
+zcull_tile_MACRO_LIBS :=
+zcull_tile_DONT_TOUCH := *u_icg
+
+TILE_VIEWS := build/zcull_tile/views
+zcull_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) rtl/tile/zcull_tile.sv
+zcull_BLACKBOXES := zcull_tile
+zcull_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(wildcard $(TILE_VIEWS)/zcull_tile.lef)
+zcull_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_VIEWS)/zcull_tile_slow.lib)
+zcull_DONT_TOUCH := *u_icg *u_test_mode_buf *u_bist_active_buf
+
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS))
+endif
+
+RTL = $($(BLOCK)_RTL)
+export MACRO_LEFS = $(strip $($(BLOCK)_MACRO_LEFS))
+export MACRO_LIBS = $(strip $($(BLOCK)_MACRO_LIBS))
+
+# The flow's constraints come from constraints/, or from a scratch file in the build
+# folder while constraints/ has none for the block.
+SDC := $(firstword $(wildcard constraints/$(BLOCK)/flow.sdc) $(B)/scratch/flow.sdc)
+SDC_ALL = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
+
+export BLOCK
+export BUILD_DIR := $(B)
+export FLOW_DIR := flow
+export PLATFORM_DIR
+export THREADS
+export PNR_HOOKS
+export SDC_FILE := $(SDC)
+export SDC_READ_DIRS := /opt/signoff
+
+# synthesis settings
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* *_SL
+SYNTH_EFFORT := high
+
+# Content stamps: a stage reruns when the hash of its inputs and settings changes, not
+# when a date does. The stamp file is rewritten only when the hash differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: help
+help:
+	@echo "make synth|floorplan|scan|place|ir|cts|route|final|views BLOCK=$(subst $() ,|,$(BLOCKS))"
+	@echo "make check|early BLOCK=..., make model, make bench, make ci"
+
+# libraries
+$(SRAM_LIB): $(LIB_DIR)/$(SRAM).lib scripts/sram_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $< $@
+
+# synthesis
+$(B)/synth/inputs.sha: $(RTL) $(SDC_ALL) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(VTS) $($(BLOCK)_BLACKBOXES) $($(BLOCK)_DONT_TOUCH))
+
+$(B)/synth/$(BLOCK).v: $(B)/synth/inputs.sha
+	@mkdir -p $(@D)/reports
+	SYNTH_TOP=$(BLOCK) SYNTH_OUT=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_FILES="$(RTL)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$($(BLOCK)_BLACKBOXES)" SYNTH_DONT_TOUCH="$($(BLOCK)_DONT_TOUCH)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: synth
+synth: $(B)/synth/$(BLOCK).v
+
+# layout stages, each from the database of the one before
+PNR_COMMON = flow/common/open.tcl flow/$(BLOCK)/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(MACRO_LEFS) $(MACRO_LIBS)
+floorplan_INPUTS = $(B)/synth/$(BLOCK).v flow/common/floorplan.tcl flow/common/pins.tcl flow/$(BLOCK)/floorplan.tcl
+scan_INPUTS = $(B)/floorplan/$(BLOCK).odb flow/common/scan.tcl
+place_INPUTS = $(B)/scan/$(BLOCK).odb flow/common/place.tcl flow/common/scan_chains.tcl flow/common/reports.tcl
+cts_INPUTS = $(B)/place/$(BLOCK).odb flow/common/cts.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
+route_INPUTS = $(B)/cts/$(BLOCK).odb flow/common/route.tcl flow/common/reports.tcl
+final_INPUTS = $(B)/route/$(BLOCK).odb flow/common/final.tcl flow/common/reports.tcl
+PNR_STAGES := floorplan scan place cts route final
+
+export NETLIST := $(B)/synth/$(BLOCK).v
+
+define pnr_stage
+$(B)/$(1)/inputs.sha: $$($(1)_INPUTS) $$(PNR_COMMON) FORCE
+	$$(call stamp,$$(PNR) $$(VTS) $$(MACRO_LEFS) $$(MACRO_LIBS))
+
+$(B)/$(1)/$(BLOCK).odb: $(B)/$(1)/inputs.sha
+	@mkdir -p $$(@D)
+	$$(PNR) $(FLOW_DIR)/common/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
+
+.PHONY: $(1)
+$(1): $(B)/$(1)/$(BLOCK).odb
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# GDS of the final layout, with the cells' own layouts
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+zcull_MACRO_GDS = $(wildcard build/zcull_tile/final/zcull_tile.gds)
+
+$(B)/final/$(BLOCK).gds: $(B)/final/$(BLOCK).odb scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py $(KLAYOUT_TECH) $(BLOCK) $(B)/final/$(BLOCK).def $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $($(BLOCK)_MACRO_GDS) --allow-empty 'fake.*'
+
+final: $(B)/final/$(BLOCK).gds
+
+# timing views and abstract of the final layout, one corner a session, from constraints
+# without drivers, uncertainty or derates, which the parent applies
+VIEW_CORNERS := slow typical fast
+export VIEWS_SDC := constraints/$(BLOCK)/views.sdc
+
+$(B)/views/$(BLOCK)_%.lib: $(B)/final/$(BLOCK).odb flow/common/views.tcl $(VIEWS_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(@D)/$*.log
+
+$(B)/views/$(BLOCK).lef: $(B)/views/$(BLOCK)_slow.lib
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(BLOCK)_$(corner).lib) $(B)/views/$(BLOCK).lef
+
+# static IR drop on the placed design
+$(B)/place/ir/inputs.sha: $(B)/place/$(BLOCK).odb flow/common/ir.tcl $(PNR_COMMON) FORCE
+	$(call stamp,$(PNR))
+
+$(B)/place/ir/ir.rpt: $(B)/place/ir/inputs.sha
+	@mkdir -p $(@D)
+	$(PNR) $(FLOW_DIR)/common/ir.tcl 2>&1 | tee $(@D)/ir.log
+
+.PHONY: ir
+ir: $(B)/place/ir/ir.rpt
+
+# floorplan and threshold checks on the placed design
+.PHONY: check
+check: $(B)/place/$(BLOCK).odb
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+	python3 scripts/check_vt.py $(B)/place/$(BLOCK).def
+
+# Sign-off of constraints and taps, on the placed design where the flow places the
+# block, else on its synthesized netlist.
+zcull_tile_EARLY = $(B)/place/$(BLOCK).def
+zcull_EARLY = $(B)/synth/$(BLOCK).v
+EARLY = $($(BLOCK)_EARLY)
+
+$(B)/place/$(BLOCK).def: $(B)/place/$(BLOCK).odb
+
+.PHONY: early
+early: $(EARLY)
+	signoff run signoff/$(BLOCK).toml --early $(EARLY) --out build/signoff/$(BLOCK).early
+
+# model checks of the record path, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model BUILD=$(abspath build)
+
+# testbench on the RTL
+SEED ?= 1
+BENCH_ARGS ?=
+BENCH_FILES = $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv) \
+  $(wildcard models/*.sv) tb/zcull_ref.sv $(filter-out tb/zcull_ref.sv,$(wildcard tb/*.sv))
+
+# the kit's cell models, for the cells that the wrappers in rtl/lib instantiate
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench
+bench:
+	@mkdir -p build/bench
+	$(call simulate,$(BENCH_FILES),$(CELL_MODELS),zcull_tb,$(SEED),$(BENCH_ARGS)) 2>&1 | tee build/bench/bench.log
+
+# Continuous integration: each level as far as its flow goes, with its checks. The tile
+# goes to its views, which the top's synthesis reads; the top is synthesized only until its
+# floorplan exists.
+.PHONY: ci
+ci:
+	$(MAKE) BLOCK=zcull_tile route views check early
+	$(MAKE) BLOCK=zcull synth early
+	signoff run signoff/zcull_tile.toml --only lock,design,bench --out build/signoff/zcull_tile.ci
+	signoff run signoff/zcull.toml --only lock,design,bench --out build/signoff/zcull.ci
+
+.PHONY: clean
+clean:
+	rm -rf $(B)
