@@ -1,0 +1,20 @@
+set sdc_dir [file dirname [info script]]
+
+source [file join $sdc_dir clocks.sdc]
+
+# test_mode, scan_en and bist_active are left free, so that repair sees the shift hold paths,
+# the reset bypass of the test modes and the BIST select at once
+
+source [file join $sdc_dir environment.sdc]
+source [file join $sdc_dir ports.sdc]
+source [file join $sdc_dir tap.sdc]
+source [file join $sdc_dir core_reset.sdc]
+
+# test_mode changes only while clk is stopped. Its path from the TAP into clk is bounded to one
+# clk cycle so that it is not left untimed, and its hold is not checked.
+set_max_delay 690 -ignore_clock_latency -through [get_pins *u_test_mode_buf.u_buf/Y]
+set_false_path -hold -through [get_pins *u_test_mode_buf.u_buf/Y]
+
+# scan_out is read by the tester only in shift mode, where it has 2 ns of 5 ns. At 690 ps the
+# half cycle of the tiles' lockup latches can't be met, so repair is kept off it.
+set_false_path -setup -to [get_ports scan_out*]
