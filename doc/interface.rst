@@ -206,7 +206,20 @@ cleared the records. Neither the clear after reset, nor BIST, nor an operation a
 ``rst_n`` sets STATUS.done.
 
 A block taken after the write response of a CONTROL write uses the new value. A block taken
-before it may use either value.
+before it may use either value. Bits of CONTROL other than 0 and [15:8] read 0 and ignore
+writes.
+
+An operation uses the BASE of the cycle in which its command is accepted. Later writes to BASE
+and ``s_axi_aresetn`` do not move it. A COMMAND write takes effect, and a counter write clears
+its counter, at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises, one ``axi_clk`` cycle
+after the later of the AW and W handshakes. Events that reach a counter in the two ``clk``
+cycles that follow that edge are lost. A counter counts a port event (a handshake on ``rast_``
+or ``sc_``) two ``clk`` edges after it, and a class when the tile's update reaches the top.
+
+A COMMAND that is accepted before STATUS.busy shows a BIST request runs first, and BIST follows
+it with the streams held in between. STATUS.done is set in the ``axi_clk`` cycle in which
+STATUS.busy falls at the end of an operation started by COMMAND. An operation abandoned by
+``rst_n`` does not set it.
 
 Counters, one set per tile, 32 bits, wrapping:
 
@@ -242,8 +255,10 @@ BIST_RUN       0x3    1           Update-DR with bit 0 set starts March C- on ev
 BIST_STATUS    0x4    34          bit 0: done; bit 1: pass; bits [33:2]: BIST_FAIL
 =============  =====  ==========  ===============================================================
 
-Every other code selects BYPASS. Capture-IR loads 0b0001. The status is captured in
-Capture-DR. Until the first BIST run after ``rst_n`` ends, done and pass read 0.
+Every other code selects BYPASS. Capture-IR loads 0b0001. Capture-DR of SCAN_MODE loads the
+current ``test_mode``, and Test-Logic-Reset, entered by ``trst_n`` or by ``tms``, clears it.
+The status is captured in Capture-DR. From the assertion of ``rst_n`` until the first BIST run
+after it ends, done, pass and BIST_FAIL read 0, through the TAP and through AXI4-Lite alike.
 
 Neither ``trst_n`` nor ``rst_n`` starts a BIST run. A BIST_RUN update while ``rst_n`` is asserted
 is lost, one during a BIST run is ignored, and one during save, restore, clear or the clear

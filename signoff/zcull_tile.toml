@@ -6,6 +6,11 @@ synth = "build/zcull_tile/synth/zcull_tile.v"
 def = "build/zcull_tile/final/zcull_tile.def"
 gds = "build/zcull_tile/final/zcull_tile.gds"
 
+# the top's RTL, around the tile in the bench, holds the record SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zcull_tile/func.sdc"]
