@@ -201,7 +201,7 @@ sets STATUS.rejected, when more than one of the three bits is set, or when STATU
 A write with none of them set does nothing. STATUS.busy is high from the accepted write until
 the operation has finished; STATUS.done is then set. STATUS.init is high while the records are
 cleared after ``rst_n``, and STATUS.busy is high with it. STATUS.busy and STATUS.init also read 1
-while the ``clk`` domain is in reset. STATUS.busy is high from a BIST request until the run has
+from the assertion of ``rst_n`` until the clear after reset ends. STATUS.busy is high from a BIST request until the run has
 cleared the records. Neither the clear after reset, nor BIST, nor an operation abandoned by
 ``rst_n`` sets STATUS.done.
 
@@ -211,14 +211,15 @@ writes.
 
 An operation uses the BASE of the cycle in which its command is accepted. Later writes to BASE
 and ``s_axi_aresetn`` do not move it. A COMMAND write takes effect, and a counter write clears
-its counter, at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises, one ``axi_clk`` cycle
-after the later of the AW and W handshakes. Events that reach a counter in the two ``clk``
-cycles that follow that edge are lost. A counter counts a port event (a handshake on ``rast_``
-or ``sc_``) two ``clk`` edges after it, and a class when the tile's update reaches the top.
+its counter, at the ``axi_clk`` edge W at which ``s_axi_bvalid`` rises, one ``axi_clk`` cycle
+after the later of the AW and W handshakes. A port handshake (on ``rast_`` or ``sc_``) at
+``clk`` edge e is counted at edge e+2, so the events of handshakes at edges W-1 and W are lost
+and later ones count from 0. A class is counted when the tile's update reaches the top.
 
 A COMMAND that is accepted before STATUS.busy shows a BIST request runs first, and BIST follows
-it with the streams held in between. STATUS.done is set in the ``axi_clk`` cycle in which
-STATUS.busy falls at the end of an operation started by COMMAND. An operation abandoned by
+it with the streams held in between. STATUS.done is set when an operation started by COMMAND
+ends, in the ``axi_clk`` cycle in which STATUS.busy falls, unless a BIST run follows it, in which
+case STATUS.busy stays high until the run has cleared the records. An operation abandoned by
 ``rst_n`` does not set it.
 
 Counters, one set per tile, 32 bits, wrapping:
@@ -257,8 +258,9 @@ BIST_STATUS    0x4    34          bit 0: done; bit 1: pass; bits [33:2]: BIST_FA
 
 Every other code selects BYPASS. Capture-IR loads 0b0001. Capture-DR of SCAN_MODE loads the
 current ``test_mode``, and Test-Logic-Reset, entered by ``trst_n`` or by ``tms``, clears it.
-The status is captured in Capture-DR. From the assertion of ``rst_n`` until the first BIST run
-after it ends, done, pass and BIST_FAIL read 0, through the TAP and through AXI4-Lite alike.
+The status is captured in Capture-DR. While a BIST run is in progress, and from the assertion of
+``rst_n`` until the first BIST run after it ends, done, pass and BIST_FAIL read 0, through the
+TAP and through AXI4-Lite alike.
 
 Neither ``trst_n`` nor ``rst_n`` starts a BIST run. A BIST_RUN update while ``rst_n`` is asserted
 is lost, one during a BIST run is ignored, and one during save, restore, clear or the clear

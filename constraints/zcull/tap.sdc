@@ -36,3 +36,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins *u_done_sync.stage1*/D
 # have settled long before that capture, and their hold is not checked.
 set_max_delay 690 -ignore_clock_latency -from [get_clocks clk] -to [get_pins *u_tap*dr_shift*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_pins *u_tap*dr_shift*/D]
+
+# the core reset clears u_done_sync asynchronously, so that BIST status reads 0 from the
+# assertion of rst_n; bist_done is already low when that clear releases, so the release is
+# bounded to one clk cycle like the other crossings and its removal is not checked
+set_max_delay 690 -ignore_clock_latency -from [get_clocks clk] -to [get_cells *u_done_sync.stage*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells *u_done_sync.stage*]

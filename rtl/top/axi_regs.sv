@@ -20,6 +20,7 @@ module axi_regs (
   input  logic          s_axi_rready,
   output logic [31:0]   s_axi_rdata,
   output logic [1:0]    s_axi_rresp,
+  input  logic          rst_sync_n,
   input  logic          ops_busy,
   input  logic          ops_init,
   input  logic          ops_done_pulse,
@@ -58,6 +59,8 @@ module axi_regs (
   logic [9:0]  ar_word;
   logic        r_pending;
   logic [31:0] r_data;
+  logic        r_hidden;
+  logic        r_forced;
 
   logic        global_en;
   logic [7:0]  tile_en;
@@ -69,10 +72,11 @@ module axi_regs (
   logic        busy_view;
   logic        write_now;
   logic [2:0]  command_bits;
-  logic        counter_write;
-  logic [5:0]  counter_index;
+  logic        core_reset;
+  logic        status_word;
+  logic        bist_word;
   logic        counter_read;
-  logic [5:0]  read_index;
+  logic [255:0] tile_counts;
   logic [31:0] counter_value;
   logic [31:0] read_value;
 
@@ -84,7 +88,7 @@ module axi_regs (
   assign s_axi_rvalid  = s_axi_aresetn && r_pending;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
-  assign s_axi_rdata   = r_data;
+  assign s_axi_rdata   = (r_data & {32{!r_hidden}}) | {28'b0, r_forced, 2'b0, r_forced};
 
   // write address and data, in either order
   always_ff @(posedge axi_clk) begin
@@ -120,13 +124,13 @@ module axi_regs (
   end
 
   // register writes
-  assign write_now     = aw_held && w_held;
-  assign command_bits  = w_data[2:0] & {3{w_strb[0]}};
-  assign counter_index = 6'(6 * aw_word[5:3]) + 6'(aw_word[2:0]);
-  assign counter_write = write_now && aw_word[9:6] == 4'h1 && aw_word[2:0] < 3'd6;
+  assign write_now    = aw_held && w_held;
+  assign command_bits = w_data[2:0] & {3{w_strb[0]}};
 
-  // a command is refused while one is in progress or was issued in the previous cycle
-  assign busy_view = busy_seen || cmd_save || cmd_restore || cmd_clear;
+  // a command is refused while one is in progress, was issued in the previous cycle, or while
+  // the clk domain is in reset
+  assign core_reset = !rst_sync_n;
+  assign busy_view  = busy_seen || core_reset || cmd_save || cmd_restore || cmd_clear;
 
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
@@ -147,10 +151,12 @@ module axi_regs (
       cmd_save    <= 1'b0;
       cmd_restore <= 1'b0;
       cmd_clear   <= 1'b0;
-      cnt_clear   <= '0;
 
-      if (counter_write) begin
-        cnt_clear[counter_index] <= 1'b1;
+      // counter c of tile t at word 0x40 + 8t + c
+      for (int t = 0; t < 8; t++) begin
+        for (int c = 0; c < 6; c++) begin
+          cnt_clear[6*t + c] <= write_now && aw_word == 10'(64 + 8*t + c);
+        end
       end
 
       if (write_now && aw_word == REG_CONTROL) begin
@@ -196,7 +202,7 @@ module axi_regs (
           rejected <= 1'b0;
         end
       end
-      if (ops_done_pulse) begin
+      if (ops_done_pulse && !core_reset) begin
         done <= 1'b1;
       end
     end
@@ -229,10 +235,12 @@ module axi_regs (
     end
   end
 
-  assign read_index    = 6'(6 * ar_word[5:3]) + 6'(ar_word[2:0]);
-  assign counter_read  = ar_word[9:6] == 4'h1 && ar_word[2:0] < 3'd6;
-  assign counter_value = cnt_value[32*read_index +: 32];
+  // each tile's window holds eight words, of which the last two read 0
+  assign counter_read  = ar_word[9:6] == 4'h1;
+  assign tile_counts   = {64'b0, cnt_value[192*ar_word[5:3] +: 192]};
+  assign counter_value = tile_counts[32*ar_word[2:0] +: 32];
 
+  // a run leaves pass and the fail bits stale until it clears them, so they show only with done
   always_comb begin
     case (ar_word)
       REG_ID:          read_value = ID_VALUE;
@@ -240,15 +248,23 @@ module axi_regs (
       REG_CONTROL:     read_value = {16'b0, tile_en, 7'b0, global_en};
       REG_STATUS:      read_value = {28'b0, init_seen, rejected, done, busy_view};
       REG_BASE:        read_value = {base, 5'b0};
-      REG_BIST_STATUS: read_value = {29'b0, bist_running, bist_pass, bist_done};
-      REG_BIST_FAIL:   read_value = bist_fail;
+      REG_BIST_STATUS: read_value = {29'b0, bist_running, bist_pass && bist_done, bist_done};
+      REG_BIST_FAIL:   read_value = bist_fail & {32{bist_done}};
       default:         read_value = counter_read ? counter_value : 32'b0;
     endcase
   end
 
+  // from the assertion of rst_n, STATUS reads busy and init and the BIST status reads 0. the
+  // synchronized reset is kept to one flip-flop each, applied at the data output, so that the
+  // test-mode reset bypass reaches no wide logic
+  assign status_word = ar_word == REG_STATUS;
+  assign bist_word   = ar_word == REG_BIST_STATUS || ar_word == REG_BIST_FAIL;
+
   always_ff @(posedge axi_clk) begin
     if (ar_held) begin
-      r_data <= read_value;
+      r_data   <= read_value;
+      r_hidden <= core_reset && bist_word;
+      r_forced <= core_reset && status_word;
     end
   end
 

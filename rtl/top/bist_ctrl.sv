@@ -108,18 +108,19 @@ module bist_ctrl (
             count     <= '0;
             running   <= 1'b1;
             bist_done <= 1'b0;
-            bist_pass <= 1'b0;
           end
         end
 
-        // done has fallen, and the fail bits are left alone for START_DELAY cycles so that a
-        // reader qualified by a synchronized copy of done never captures them while they change
+        // done has fallen, and pass and the fail bits are left alone for START_DELAY cycles so
+        // that a reader qualified by a synchronized copy of done never captures them while they
+        // change
         SETTLE: begin
           count <= count + 9'd1;
           if (count == 9'(START_DELAY - 1)) begin
             phase            <= MARCH;
             element          <= '0;
             count            <= '0;
+            bist_pass        <= 1'b0;
             bist_clear_fails <= 1'b1;
           end
         end

@@ -46,6 +46,7 @@ module tap_ctrl #(
   logic [33:0] dr_shift;
   logic        test_mode_bit;
   logic        bist_request;
+  logic        done_clear_n;
   logic        done_sync;
   logic        request_sync;
   logic        request_seen;
@@ -149,10 +150,14 @@ module tap_ctrl #(
     .y (test_mode)
   );
 
-  // bist status crossing: pass and fail bits are held while done is high
+  // bist status crossing: pass and fail bits are held while done is high. the core reset clears
+  // the synchronized done at once, since pass and fail fall within two clk edges of rst_n while
+  // done takes two tck edges to follow. bist_done is low whenever this clear releases
+  assign done_clear_n = trst_n && core_rst_n;
+
   sync_cell u_done_sync (
     .clk     (tck),
-    .clear_n (trst_n),
+    .clear_n (done_clear_n),
     .d       (bist_done),
     .q       (done_sync)
   );

@@ -141,6 +141,7 @@ module zcull (
     .s_axi_rready   (s_axi_rready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
+    .rst_sync_n     (rst_sync_n),
     .ops_busy       (ops_busy),
     .ops_init       (ops_init),
     .ops_done_pulse (ops_done_pulse),
