@@ -18,3 +18,8 @@ set_false_path -hold -through [get_pins *u_test_mode_buf.u_buf/Y]
 # scan_out is read by the tester only in shift mode, where it has 2 ns of 5 ns. At 690 ps the
 # half cycle of the tiles' lockup latches can't be met, so repair is kept off it.
 set_false_path -setup -to [get_ports scan_out*]
+
+# scan_en changes only in shift mode, where clk runs at 5 ns and the tester takes 2 ns of it;
+# in the at-speed modes it is held. Its setup is therefore bounded by the shift budget here,
+# and its hold check is kept, so that repair still sees the shift hold paths.
+set_max_delay 3000 -from [get_ports scan_en]
