@@ -54,6 +54,9 @@ module zcull_axi_master (
   longint   aw_cycle [int];
   longint   w_cycle [int];
   longint   b_cycle [int];
+  longint   b_rise_cycle [int];
+  bit       b_seen = 1'b0;
+  longint   b_rise = 0;
 
   // read channel
   request_t read_queue[$];
@@ -128,6 +131,10 @@ module zcull_axi_master (
     s_rvalid = rvalid;
     s_rdata = rdata;
     s_rresp = rresp;
+    if (write_active && !b_seen && bvalid === 1'b1) begin
+      b_seen = 1'b1;
+      b_rise = cycle;
+    end
     if (aresetn === 1'b0 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 ||
                              bvalid !== 1'b0 || rvalid !== 1'b0))
       error("a handshake output is high while s_axi_aresetn is low");
@@ -206,6 +213,7 @@ module zcull_axi_master (
         write_resp[id] = s_bresp;
         write_aborted[id] = 1'b0;
         b_cycle[id] = cycle;
+        b_rise_cycle[id] = b_rise;
         bready = 1'b0;
         write_active = 1'b0;
         writes_done++;
@@ -217,6 +225,7 @@ module zcull_axi_master (
     if (!write_active && write_queue.size() > 0) begin
       write_now = write_queue.pop_front();
       write_active = 1'b1;
+      b_seen = 1'b0;
       aw_done = 1'b0;
       w_done = 1'b0;
       aw_wait = write_now.aw_delay;
@@ -301,14 +310,14 @@ module zcull_axi_master (
   // requests
 
   function automatic int write_start(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
-                                     int aw_delay = -1, int w_delay = -1);
+                                     int aw_delay = -1, int w_delay = -1, int b_delay = -1);
     request_t r;
     r.addr = addr;
     r.data = data;
     r.strb = strb;
     r.aw_delay = (aw_delay >= 0) ? aw_delay : pick_delay();
     r.w_delay = (w_delay >= 0) ? w_delay : pick_delay();
-    r.resp_delay = pick_delay();
+    r.resp_delay = (b_delay >= 0) ? b_delay : pick_delay();
     write_queue.push_back(r);
     writes_issued++;
     return writes_issued - 1;

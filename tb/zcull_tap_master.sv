@@ -20,6 +20,8 @@ module zcull_tap_master (
   int   errors = 0;
   int   updates = 0;
   int   captures = 0;
+  realtime last_rise = 0;
+  realtime capture_time = 0;
   job_t jobs[$];
   int   jobs_issued = 0;
   int   jobs_done = 0;
@@ -59,6 +61,7 @@ module zcull_tap_master (
         tms = job.mode;
         tdi = job.data_in;
         @(posedge tck);
+        last_rise = $realtime;
         results[jobs_done] = tdo;
       end
       jobs_done++;
@@ -135,6 +138,7 @@ module zcull_tap_master (
     clock_bit(1'b0, 1'b0, unused);
     captures++;
     clock_bit(1'b0, 1'b0, unused);
+    capture_time = last_rise;
     for (int k = 0; k < length; k++)
       clock_bit(k == length - 1, value[k], captured[k]);
     clock_bit(1'b1, 1'b0, unused);

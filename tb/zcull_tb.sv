@@ -49,6 +49,7 @@ module zcull_tb;
     cov_kind_e cov;
     int        gap;
     int        pos;
+    bit        after_hold;
     block_t    b;
   } request_t;
 
@@ -71,6 +72,7 @@ module zcull_tb;
   logic   rst_n = 1'b0;
   logic   s_axi_aresetn = 1'b0;
   longint cycle = 0;
+  realtime edge_time = 0;
   bit     axi_edge_next = 1'b0;
 
   // ports
@@ -264,6 +266,7 @@ module zcull_tb;
     int       pos_stride [TILES];
     int       pos_offset [TILES];
     int       pos_count [TILES];
+    bit       hold_seen [TILES];
     bit       pos_random = 1'b0;
     int       pos_span = 64;
     bit       enable_window = 1'b0;
@@ -305,7 +308,18 @@ module zcull_tb;
     longint release_cycle = 0;
     bit     outputs_known = 1'b0;
     int     core_resets = 0;
+    bit     ready_low = 1'b0;
+    int     ready_rises = 0;
+    bit     bist_follows = 1'b0;
+    bit     hold_gap = 1'b0;
+    realtime rst_fall_time = 0;
 
+    longint accept_edge [TILES];
+    bit     tracing = 1'b0;
+    longint accept_trace [TILES][$];
+    longint quad_trace [TILES][$];
+    bit     ready_fell [TILES];
+    longint fall_edge [TILES];
     bit     measuring [TILES];
     longint first_accept [TILES];
     longint last_accept [TILES];
@@ -344,6 +358,8 @@ module zcull_tb;
 
     // pins are changed by module processes, since a change made here would not reach the design
     function automatic void set_rst_n(logic value);
+      if (value === 1'b0 && want_rst_n === 1'b1)
+        rst_fall_time = $realtime;
       want_rst_n = value;
       ->pins_changed;
     endfunction
@@ -379,11 +395,14 @@ module zcull_tb;
           if (!has_next[i] && source[i].size() > 0) begin
             next_request[i] = source[i].pop_front();
             has_next[i] = 1'b1;
+            hold_seen[i] = 1'b0;
             wait_left[i] = next_request[i].gap;
           end
           if (has_next[i]) begin
             if (wait_left[i] > 0) begin
               wait_left[i]--;
+            end else if (next_request[i].after_hold && !hold_seen[i] && ops.size() > 0) begin
+              // offered once the streams are held, so that it is taken just after the operation
             end else begin
               offered[i] = make_block(i, next_request[i]);
               offered_neutral[i] = enable_window;
@@ -665,6 +684,7 @@ module zcull_tb;
       r.cov = cov;
       r.pos = pos;
       r.gap = gap;
+      r.after_hold = 1'b0;
       r.b = flat_block(6'(pos < 0 ? 0 : pos), 16'h8000, '1);
       return r;
     endfunction
@@ -732,6 +752,9 @@ module zcull_tb;
         fail($sformatf("tile %0d took a block while records were being saved or restored", i));
       other = evaluate(b, model.records[i][b.pos], !enabled);
       o = model.accept(i, b, enabled);
+      accept_edge[i] = cycle + 1;
+      if (tracing)
+        accept_trace[i].push_back(cycle + 1);
       count_event(i, C_BLOCKS, 1);
       if (offered_neutral[i]) begin
         if (other.survivors != o.survivors || other.record != o.record)
@@ -776,6 +799,8 @@ module zcull_tb;
                        i, got.pos, got.prim, got.mask, got.idx, got.cov,
                        want.pos, want.prim, want.mask, want.idx, want.cov));
       count_event(i, C_QUADS, longint'(count_ones({12'b0, got.mask})));
+      if (tracing)
+        quad_trace[i].push_back(cycle + 1);
       if (measuring[i]) begin
         if (first_quad[i] < 0)
           first_quad[i] = cycle + 1;
@@ -834,6 +859,15 @@ module zcull_tb;
         void'(ops.pop_front());
         op_started = 1'b0;
         op_low_cycles = 0;
+        gap_check();
+      end
+    endfunction
+
+    // a BIST run requested during an operation follows it with the streams held in between
+    function automatic void gap_check();
+      if (bist_follows && ops.size() > 0 && ops[0].kind == OP_BIST) begin
+        hold_gap = 1'b1;
+        bist_follows = 1'b0;
       end
     endfunction
 
@@ -851,10 +885,13 @@ module zcull_tb;
         model.clear();
         if (ops[0].kind == OP_CLEAR)
           clears_done++;
-        else
+        else begin
           bists_done++;
+          hold_gap = 1'b0;
+        end
         void'(ops.pop_front());
         op_low_cycles = 0;
+        gap_check();
       end
     endfunction
 
@@ -879,15 +916,20 @@ module zcull_tb;
         op_started = 1'b0;
       end
       op_low_cycles = 0;
+      ready_low = 1'b0;
+      hold_gap = 1'b0;
+      bist_follows = 1'b0;
     endfunction
 
+    // the outputs may still be high in the cycle in which rst_n falls, and a transfer at the edge
+    // that ends it is lost with the rest of the work in flight
     function automatic void sample_all();
       transfer_t got;
       if (rst_n === 1'b0) begin
         if (!in_core_reset)
           core_reset_begin();
-        if (rast_ready !== 8'h00 || sc_valid !== 8'h00 || tm_req_valid !== 1'b0)
-          fail_repeated(0, $sformatf("rast_ready %b, sc_valid %b or tm_req_valid %b is not low while rst_n is low",
+        if (rst_fall_time < edge_time && (rast_ready !== 8'h00 || sc_valid !== 8'h00 || tm_req_valid !== 1'b0))
+          fail_repeated(0, $sformatf("rast_ready %b, sc_valid %b or tm_req_valid %b is not low after the first edge of rst_n",
                                      rast_ready, sc_valid, tm_req_valid));
       end else if (in_core_reset) begin
         in_core_reset = 1'b0;
@@ -897,9 +939,23 @@ module zcull_tb;
       if (init_wait && rast_ready !== 8'h00) begin
         init_wait = 1'b0;
         outputs_known = 1'b1;
+        ready_rises++;
         if (cycle - release_cycle < longint'(INIT_CYCLES))
           fail($sformatf("rast_ready rose %0d cycles after rst_n, before the records can be cleared",
                          cycle - release_cycle));
+      end
+      if (init_wait && (sc_valid !== 8'h00 || (tm_req_valid !== 1'b0 && cycle - release_cycle < longint'(INIT_CYCLES))))
+        fail_repeated(1, $sformatf("sc_valid %b or tm_req_valid %b is high before the records are cleared after rst_n",
+                                   sc_valid, tm_req_valid));
+      if (!init_wait && rst_n === 1'b1) begin
+        if (rast_ready === 8'h00)
+          ready_low = 1'b1;
+        else if (ready_low) begin
+          ready_low = 1'b0;
+          ready_rises++;
+        end
+        if (hold_gap && rast_ready !== 8'h00)
+          fail_repeated(2, $sformatf("rast_ready %b between an operation and the BIST run that waits for it", rast_ready));
       end
       if (scan_en === 1'b0 && scan_out !== 16'h0000)
         fail($sformatf("scan_out is %h while scan_en is low", scan_out));
@@ -917,6 +973,13 @@ module zcull_tb;
       end
 
       for (int i = 0; i < TILES; i++) begin
+        if (rast_ready[i] === 1'b0) begin
+          hold_seen[i] = 1'b1;
+          if (!ready_fell[i]) begin
+            ready_fell[i] = 1'b1;
+            fall_edge[i] = cycle;
+          end
+        end
         accept_next[i] = offer[i] && rast_ready[i] === 1'b1;
         if (accept_next[i])
           on_accept(i, offered[i]);
@@ -952,17 +1015,39 @@ module zcull_tb;
 
     task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
       int id;
+      id = u_axi.write_start(addr, data, strb);
+      write_finish(id, addr, data, strb);
+    endtask
+
+    function automatic bit timed_register(logic [11:0] addr);
+      return {addr[11:2], 2'b00} == REG_COMMAND || (addr >= 12'h100 && addr < 12'h200 && addr[4:2] < 3'd6);
+    endfunction
+
+    task automatic write_finish(int id, logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
       bit aborted;
       logic [1:0] resp;
-      id = u_axi.write_start(addr, data, strb);
       u_axi.write_wait(id, aborted, resp);
       if (aborted)
         fail($sformatf("write to 0x%03x was dropped", addr));
       else if (resp !== 2'b00)
         fail($sformatf("write to 0x%03x answered %b", addr, resp));
-      if (!aborted)
+      if (!aborted) begin
         mirror_write(addr, data, strb);
+        if (timed_register(addr))
+          void'(write_edge(id));
+      end
     endtask
+
+    // a COMMAND or counter write takes effect where bvalid rises, one axi_clk cycle after the
+    // later of its address and data handshakes
+    function automatic longint write_edge(int id);
+      longint later;
+      later = (u_axi.aw_cycle[id] > u_axi.w_cycle[id]) ? u_axi.aw_cycle[id] : u_axi.w_cycle[id];
+      if (u_axi.b_rise_cycle[id] != later + 2)
+        fail($sformatf("bvalid rose at edge %0d, expected %0d (address at %0d, data at %0d)", u_axi.b_rise_cycle[id],
+                       later + 2, u_axi.aw_cycle[id], u_axi.w_cycle[id]));
+      return u_axi.b_rise_cycle[id];
+    endfunction
 
     function automatic void mirror_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
       logic [31:0] bytes;
@@ -1066,13 +1151,44 @@ module zcull_tb;
       end
     endtask
 
+    // done is set in the cycle in which busy falls
+    task automatic status_wait_op(int limit = 20000);
+      logic [31:0] status;
+      int waited;
+      waited = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_BUSY] && status[STATUS_DONE])
+          fail($sformatf("STATUS %h: done is set while the operation is busy", status));
+        if (!status[STATUS_BUSY]) begin
+          if (!status[STATUS_DONE])
+            fail($sformatf("STATUS %h: busy fell without done at the end of an operation", status));
+          break;
+        end
+        ticks(8);
+        waited += 8;
+        if (waited > limit) begin
+          fail("STATUS.busy stays set");
+          break;
+        end
+      end
+    endtask
+
+    function automatic bit bist_queued();
+      foreach (ops[k])
+        if (ops[k].kind == OP_BIST)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // done may still show an earlier run, so a run that the model still expects is waited for
     task automatic bist_wait_done(int limit = 20000);
       logic [31:0] status;
       int waited;
       waited = 0;
       forever begin
         reg_read(REG_BIST_STATUS, status);
-        if (status[0] && !status[2])
+        if (status[0] && !status[2] && !bist_queued())
           break;
         ticks(32);
         waited += 32;
@@ -1127,8 +1243,9 @@ module zcull_tb;
 
     task automatic run_command(logic [2:0] bits, bit check_done = 1'b1);
       logic [31:0] status;
+      reg_write(REG_STATUS, 32'h6);
       command(bits);
-      status_wait_idle();
+      status_wait_op();
       ops_settle(200, 1'b0);
       if (check_done) begin
         reg_read(REG_STATUS, status);
@@ -1290,7 +1407,9 @@ module zcull_tb;
           source[i].push_back(request(GEN_STALE, COV_FULL, (k * 9 + i) % 64));
     endtask
 
+    // rst_n is low from time 0, so the first edge stands for its fall
     task automatic power_on_reset();
+      rst_fall_time = 0.75 * period_ns;
       set_rst_n(1'b0);
       set_aresetn(1'b0);
       fork
@@ -1501,6 +1620,10 @@ module zcull_tb;
         drain();
       end
 
+      order_r4_directed();
+      order_burst();
+      order_pair_figures();
+
       // idle spacing between blocks at one position
       for (int i = 0; i < TILES; i++)
         for (int gap = 0; gap <= 12; gap++) begin
@@ -1520,6 +1643,98 @@ module zcull_tb;
       pos_span = 64;
       check_counters();
       save_check();
+    endtask
+
+    function automatic void trace_start();
+      tracing = 1'b1;
+      for (int i = 0; i < TILES; i++) begin
+        accept_trace[i].delete();
+        quad_trace[i].delete();
+      end
+    endfunction
+
+    // R4 with planes that tell the record sources apart: B is culled by A's record and passes
+    // every other, and is taken 1 to 16 edges after X
+    task automatic order_r4_directed();
+      string line;
+      for (int round = 0; round < 2; round++) begin
+        clear_records();
+        for (int i = 0; i < TILES; i++) begin
+          source[i].push_back(direct(flat_block(6'd5, 16'h4000, '1)));
+          source[i].push_back(direct(flat_block(6'd9, 16'h2000, '1)));
+          source[i].push_back(direct(flat_block(6'd5, 16'h6000, '1), 8 * round + i));
+        end
+        trace_start();
+        drain();
+        tracing = 1'b0;
+        line = "";
+        for (int i = 0; i < TILES; i++) begin
+          if (accept_trace[i].size() != 3)
+            fail($sformatf("bench: tile %0d took %0d blocks of the R4 case", i, accept_trace[i].size()));
+          else
+            line = {line, $sformatf(" %0d/%0d", accept_trace[i][1] - accept_trace[i][0],
+                                    accept_trace[i][2] - accept_trace[i][0])};
+        end
+        $display("R4 round %0d: X/B taken after A by%s edges", round, line);
+      end
+    endtask
+
+    // A, B, C (and D, E) at one position taken on consecutive edges: C is culled by B's record and
+    // passes A's, E is culled by D's record and passes B's
+    task automatic order_burst();
+      for (int round = 0; round < 2; round++) begin
+        clear_records();
+        for (int i = 0; i < TILES; i++) begin
+          source[i].push_back(direct(flat_block(6'(12 + i), 16'h8000, '1)));
+          source[i].push_back(direct(flat_block(6'(12 + i), 16'h4000, '1), (round == 0) ? 0 : i));
+          source[i].push_back(direct(flat_block(6'(12 + i), 16'h6000, '1)));
+          source[i].push_back(direct(flat_block(6'(12 + i), 16'h3000, '1)));
+          source[i].push_back(direct(flat_block(6'(12 + i), 16'h3800, '1)));
+        end
+        trace_start();
+        drain();
+        tracing = 1'b0;
+        if (round == 0)
+          for (int i = 0; i < TILES; i++)
+            if (accept_trace[i].size() != 5 || accept_trace[i][2] - accept_trace[i][0] != 2)
+              fail($sformatf("bench: tile %0d did not take the burst on consecutive edges", i));
+      end
+    endtask
+
+    // issue is not seen at the ports, so the stalls and quad spacing of a pair are only printed
+    task automatic order_pair_figures();
+      logic [31:0] stalls;
+      logic [63:0] cov;
+      clear_records();
+      cov = set_quad('0, 5, 4'hF);
+      for (int i = 0; i < TILES; i++)
+        reg_write(counter_addr(i, C_HAZARD), 32'h0);
+      for (int i = 0; i < TILES; i++) begin
+        source[i].push_back(direct(flat_block(6'd30, 16'h4000, cov)));
+        source[i].push_back(direct(flat_block(6'd30, 16'h3000, cov)));
+      end
+      trace_start();
+      drain();
+      tracing = 1'b0;
+      reg_read(counter_addr(0, C_HAZARD), stalls);
+      $display("FIGURE pair_hazard_stalls %0d", stalls);
+      if (quad_trace[0].size() == 2)
+        $display("FIGURE pair_quad_spacing %0d", quad_trace[0][1] - quad_trace[0][0]);
+      else
+        fail($sformatf("bench: tile 0 sent %0d transfers for the pair", quad_trace[0].size()));
+
+      // no stall at 64 different positions
+      for (int i = 0; i < TILES; i++) begin
+        reg_write(counter_addr(i, C_HAZARD), 32'h0);
+        for (int k = 0; k < POSITIONS; k++)
+          source[i].push_back(request(($urandom_range(0, 1) == 1) ? GEN_CULL : GEN_ACCEPT, COV_SPARSE, (k * 37 + i) % 64));
+      end
+      drain();
+      for (int i = 0; i < TILES; i++) begin
+        reg_read(counter_addr(i, C_HAZARD), stalls);
+        if (stalls != 0)
+          fail($sformatf("tile %0d counted %0d hazard stalls for blocks at 64 different positions", i, stalls));
+      end
     endtask
 
     task automatic test_backpressure();
@@ -1562,6 +1777,7 @@ module zcull_tb;
       reg_expect(REG_CONTROL, CONTROL_ALL, '1, "during rst_n");
       reg_write(REG_BASE, 32'h0004_5660);
       reg_expect(REG_BASE, 32'h0004_5660, '1, "during rst_n");
+      value_while_reset(REG_STATUS, 32'h9, 32'h9, "while rst_n is low");
       ticks($urandom_range(8, 20));
       stale_probe();
       feed_all(GEN_RANDOM, scale / 2);
@@ -1622,11 +1838,82 @@ module zcull_tb;
       tap_idcode_check("in the first cycle after trst_n");
       drain();
 
+      init_cases();
+
       // each reset at its minimum length, then all three together, from random states
       for (int round = 0; round < 6; round++)
         reset_round(round);
       check_counters();
       save_check();
+    endtask
+
+    // a BIST request during the clear after rst_n and a COMMAND as soon as STATUS.init falls, then
+    // two COMMAND writes back to back after the clear
+    task automatic init_cases();
+      logic [31:0] status;
+      logic [63:0] captured;
+      int updates;
+      int rises;
+      int polls;
+      int id;
+      bit scan_done;
+      $display("BIST requested during the clear after rst_n, COMMAND as STATUS.init falls");
+      all_sc_ready();
+      drain();
+      tap_ir(IR_BIST_RUN);
+      reg_write(REG_STATUS, 32'h6);
+      core_reset_assert();
+      ticks(8);
+      updates = u_tap.updates;
+      scan_done = 1'b0;
+      fork
+        begin
+          tap_dr(1, 64'h1, captured);
+          scan_done = 1'b1;
+        end
+      join_none
+      wait (u_tap.updates != updates);
+      core_reset_release();
+      rises = ready_rises;
+      push_op(OP_BIST);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (status[STATUS_INIT] && polls < 100);
+      if (status[STATUS_INIT] || !status[STATUS_BUSY])
+        fail($sformatf("STATUS %h at the end of the clear after rst_n with a BIST run requested, expected busy", status));
+      id = u_axi.write_start(REG_COMMAND, 32'h1, 4'hF, 0, 0);
+      write_finish(id, REG_COMMAND, 32'h1, 4'hF);
+      ticks(24);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_REJECTED])
+        fail($sformatf("STATUS %h after a COMMAND at the end of the clear after rst_n with BIST requested, expected rejected", status));
+      wait (scan_done);
+      status_wait_idle();
+      bist_wait_done();
+      ops_settle(1000, 1'b0);
+      bist_check_pass("after a run requested during the clear after rst_n");
+      reg_expect(REG_STATUS, 32'h4, 32'hF, "after BIST and a rejected COMMAND");
+      reg_write(REG_STATUS, 32'h6);
+      wait_ready();
+      ticks(16);
+      if (ready_rises != rises + 1)
+        fail($sformatf("rast_ready rose %0d times between rst_n and the end of the BIST run that waited for the clear",
+                       ready_rises - rises));
+      stale_probe(4);
+      drain();
+
+      core_reset(8);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (status[STATUS_INIT] && polls < 100);
+      command_pair(3'b100, 3'b001);
+      wait_ready();
+      stale_probe(4);
+      drain();
     endtask
 
     // a random start: traffic and one of a save, a restore of tight records, a BIST or nothing,
@@ -1646,6 +1933,7 @@ module zcull_tb;
       which = (round < 3) ? round : 3;
       all_sc_ready();
       set_control(CONTROL_ALL);
+      reg_write(REG_STATUS, 32'h6);
       prime(16'h3000, 16'h6000);
       snapshot_stale();
       for (int i = 0; i < TILES; i++)
@@ -1703,6 +1991,7 @@ module zcull_tb;
         wait_ready();
         stale_probe();
         reg_expect(REG_BIST_STATUS, 32'h0, 32'h7, "after rst_n at its minimum length");
+        reg_expect(REG_STATUS, 32'h0, 32'h2, "after rst_n abandoned an operation");
       end
       drain();
       status_wait_idle(20000, which == 1);
@@ -1808,6 +2097,15 @@ module zcull_tb;
       tap_ir(IR_BIST_STATUS);
       for (int offset = 0; offset < 6; offset++) begin
         int captures;
+        real lead_ns;
+        case (offset)
+          0: lead_ns = 15.0;
+          1: lead_ns = 6.0;
+          2: lead_ns = 2.1;
+          3: lead_ns = 0.9;
+          4: lead_ns = 0.25;
+          default: lead_ns = -4.0;
+        endcase
         captures = u_tap.captures;
         scan_done = 1'b0;
         fork
@@ -1817,11 +2115,15 @@ module zcull_tb;
           end
         join_none
         wait (u_tap.captures != captures);
-        ticks(offset * 6);
-        core_reset(8);
+        #(u_tap.last_rise + 20.0 - lead_ns - $realtime);
+        set_rst_n(1'b0);
+        repeat (10)
+          @(posedge clk);
+        core_reset_release();
         wait (scan_done);
-        if (captured[33:0] !== 34'h3 && captured[33:0] !== 34'h0)
-          fail($sformatf("BIST_STATUS captured %h across rst_n", captured[33:0]));
+        if (captured[33:0] !== ((rst_fall_time < u_tap.capture_time) ? 34'h0 : 34'h3))
+          fail($sformatf("BIST_STATUS captured %h with rst_n falling %.3f ns before the capture", captured[33:0],
+                         u_tap.capture_time - rst_fall_time));
         wait_ready();
         if (offset < 5) begin
           tap_ir(IR_BIST_RUN);
@@ -1931,13 +2233,13 @@ module zcull_tb;
 
       // CONTROL and BASE with strobes
       reg_write(REG_CONTROL, 32'hFFFF_FFFF);
-      reg_expect(REG_CONTROL, 32'h0000_FF01, CONTROL_MASK, "after writing ones");
+      reg_expect(REG_CONTROL, 32'h0000_FF01, '1, "after writing ones");
       reg_write(REG_CONTROL, 32'h0, 4'b0010);
-      reg_expect(REG_CONTROL, 32'h0000_0001, CONTROL_MASK, "after a write to byte 1");
+      reg_expect(REG_CONTROL, 32'h0000_0001, '1, "after a write to byte 1");
       reg_write(12'h00A, 32'h0000_A500, 4'b0010);
-      reg_expect(REG_CONTROL, 32'h0000_A501, CONTROL_MASK, "after a write at byte offset 2");
+      reg_expect(REG_CONTROL, 32'h0000_A501, '1, "after a write at byte offset 2");
       reg_write(REG_CONTROL, 32'h0000_FF00, 4'b0001);
-      reg_expect(REG_CONTROL, 32'h0000_A500, CONTROL_MASK, "after a write to byte 0");
+      reg_expect(REG_CONTROL, 32'h0000_A500, '1, "after a write to byte 0");
       reg_write(REG_BASE, 32'hFFFF_FFFF);
       reg_expect(REG_BASE, 32'hFFFF_FFE0, '1, "after writing ones");
       reg_write(REG_BASE, 32'h1234_5678, 4'b0101);
@@ -2003,7 +2305,8 @@ module zcull_tb;
       u_axi.random_timing = 1'b0;
       counter_write_in_traffic(C_BLOCKS, GEN_CULL);
       counter_write_in_traffic(C_QUADS, GEN_ACCEPT);
-      counter_event_sweep();
+      counter_event_sweep(0);
+      counter_event_sweep(3);
       u_axi.random_timing = 1'b1;
 
       // counters keep their values across s_axi_aresetn
@@ -2013,14 +2316,12 @@ module zcull_tb;
       save_check();
     endtask
 
+    // a port event is counted two edges after its handshake, and counts landing at the clearing
+    // edge W or in the two cycles after it are lost, so exactly the events after W remain
     task automatic counter_write_in_traffic(int c, gen_kind_e kind);
       int wid;
-      bit aborted;
-      logic [1:0] resp;
-      longint t_first;
-      longint t_last;
-      longint lo;
-      longint hi;
+      longint clear_edge;
+      longint want;
       logic [31:0] value;
       int tile;
       tile = $urandom_range(0, TILES - 1);
@@ -2034,49 +2335,34 @@ module zcull_tb;
       feed_all(kind, 160, (c == C_QUADS) ? COV_FULL : COV_DENSE);
       ticks(60);
       wid = u_axi.write_start(counter_addr(tile, c), $urandom(), 4'($urandom()), 0, 0);
-      u_axi.write_wait(wid, aborted, resp);
-      if (aborted || resp !== 2'b00)
-        fail("a counter write failed");
-      t_first = (u_axi.aw_cycle[wid] > u_axi.w_cycle[wid]) ? u_axi.aw_cycle[wid] : u_axi.w_cycle[wid];
-      t_last = u_axi.b_cycle[wid];
+      write_finish(wid, counter_addr(tile, c), 32'h0, 4'h0);
+      clear_edge = u_axi.b_rise_cycle[wid];
       drain();
       log_events = 1'b0;
-      lo = 0;
-      hi = 0;
-      for (int k = 0; k < event_edges.size(); k++) begin
-        if (event_edges[k] > t_last + 3)
-          lo += event_sizes[k];
-        if (event_edges[k] >= t_first - 3)
-          hi += event_sizes[k];
-      end
+      want = 0;
+      for (int k = 0; k < event_edges.size(); k++)
+        if (event_edges[k] > clear_edge)
+          want += event_sizes[k];
       reg_read(counter_addr(tile, c), value);
-      if (longint'(value) < lo || longint'(value) > hi)
-        fail($sformatf("tile %0d counter %0d written in traffic reads %0d, expected %0d to %0d", tile, c, value, lo, hi));
+      if (longint'(value) != want)
+        fail($sformatf("tile %0d counter %0d written at edge %0d in traffic reads %0d, expected %0d", tile, c,
+                       clear_edge, value, want));
       count_lo[tile][c] = longint'(value);
       count_hi[tile][c] = longint'(value);
     endtask
 
-    // one block taken at each offset from a blocks_in write: the count must step once from 0 to 1
-    task automatic counter_event_sweep();
+    // one block taken at each offset from a blocks_in write: it counts only when taken after edge W
+    task automatic counter_event_sweep(int b_delay);
       int wid;
-      bit aborted;
-      logic [1:0] resp;
       logic [31:0] value;
-      int latency;
-      bit seen_one;
-      do
-        tick();
-      while (!axi_edge_next);
-      wid = u_axi.write_start(counter_addr(0, C_BLOCKS), 32'h0, 4'hF, 0, 0);
-      latency = 0;
-      while (u_axi.writes_done <= wid) begin
-        tick();
-        latency++;
-      end
+      longint clear_edge;
+      longint taken;
+      bit seen [2];
+      seen[0] = 1'b0;
+      seen[1] = 1'b0;
       count_lo[0][C_BLOCKS] = 0;
       count_hi[0][C_BLOCKS] = 0;
-      seen_one = 1'b0;
-      for (int offset = -4; offset <= latency + 6; offset++) begin
+      for (int offset = -6; offset <= 10; offset++) begin
         do
           tick();
         while (!axi_edge_next);
@@ -2084,27 +2370,137 @@ module zcull_tb;
           ticks(-offset - 1);
           source[0].push_back(request(GEN_CULL, COV_DENSE));
           tick();
-          wid = u_axi.write_start(counter_addr(0, C_BLOCKS), 32'h0, 4'hF, 0, 0);
+          wid = u_axi.write_start(counter_addr(0, C_BLOCKS), 32'h0, 4'hF, 0, 0, b_delay);
         end else begin
-          wid = u_axi.write_start(counter_addr(0, C_BLOCKS), 32'h0, 4'hF, 0, 0);
+          wid = u_axi.write_start(counter_addr(0, C_BLOCKS), 32'h0, 4'hF, 0, 0, b_delay);
           ticks(offset);
           source[0].push_back(request(GEN_CULL, COV_DENSE));
         end
-        u_axi.write_wait(wid, aborted, resp);
-        if (aborted || resp !== 2'b00)
-          fail("a counter write failed");
+        write_finish(wid, counter_addr(0, C_BLOCKS), 32'h0, 4'hF);
+        clear_edge = u_axi.b_rise_cycle[wid];
         drain();
+        taken = accept_edge[0];
         reg_read(counter_addr(0, C_BLOCKS), value);
-        if (value > 1 || (seen_one && value == 0))
-          fail($sformatf("blocks_in reads %0d with a block %0d cycles from its clearing write", value, offset));
-        if (value == 1)
-          seen_one = 1'b1;
+        if (value !== ((taken > clear_edge) ? 32'd1 : 32'd0))
+          fail($sformatf("blocks_in reads %0d with a block taken at edge %0d and the clearing write at edge %0d",
+                         value, taken, clear_edge));
+        seen[(taken > clear_edge) ? 1 : 0] = 1'b1;
         count_lo[0][C_BLOCKS] = longint'(value);
         count_hi[0][C_BLOCKS] = longint'(value);
-        $display("counter sweep offset %0d: blocks_in %0d", offset, value);
+        $display("counter sweep: block at W + %0d, blocks_in %0d, bready after %0d, B at W + %0d", taken - clear_edge, value, b_delay, u_axi.b_cycle[wid] - clear_edge);
       end
-      if (!seen_one)
-        fail("blocks_in never counted a block taken after its clearing write");
+      if (!seen[0] || !seen[1])
+        fail("bench: the counter sweep did not place blocks on both sides of the clearing edge");
+    endtask
+
+    // A at position 5 taken on an edge around the hold of an operation and B at 5 just after it.
+    // B is culled by A's record alone, and a save must write A's record.
+    task automatic hold_sweep(op_e kind, int rounds, int lead);
+      request_t r;
+      int id;
+      int updates;
+      bit scan_done;
+      logic [63:0] captured;
+      string line;
+      if (kind == OP_RESTORE)
+        for (int k = 0; k < RECORDS; k++)
+          u_mem.poke(record_address(32'h00A0_0000, k / POSITIONS, k % POSITIONS), {16{16'hF000}});
+      for (int round = 0; round < rounds; round++) begin
+        if (kind == OP_RESTORE)
+          reg_write(REG_BASE, 32'h00A0_0000);
+        if (kind == OP_BIST)
+          tap_ir(IR_BIST_RUN);
+        reg_write(REG_STATUS, 32'h6);
+        drain();
+        for (int i = 0; i < TILES; i++)
+          ready_fell[i] = 1'b0;
+        trace_start();
+        if (kind == OP_BIST) begin
+          updates = u_tap.updates;
+          scan_done = 1'b0;
+          push_op(OP_BIST);
+          fork
+            begin
+              tap_dr(1, 64'h1, captured);
+              scan_done = 1'b1;
+            end
+          join_none
+          wait (u_tap.updates != updates);
+        end
+        for (int i = 0; i < TILES; i++) begin
+          source[i].push_back(direct(flat_block(6'd5, 16'h2000, '1), 8 * round + i));
+          r = direct(flat_block(6'd5, 16'h5000, '1));
+          r.after_hold = 1'b1;
+          source[i].push_back(r);
+        end
+        ticks(lead);
+        do
+          tick();
+        while (!axi_edge_next);
+        if (kind == OP_BIST) begin
+          wait (scan_done);
+          bist_wait_done();
+          ops_settle(500, 1'b0);
+          bist_check_pass("after a run with a block at the edge of its hold");
+        end else begin
+          push_op(kind);
+          id = u_axi.write_start(REG_COMMAND, (kind == OP_SAVE) ? 32'h1 : (kind == OP_RESTORE) ? 32'h2 : 32'h4, 4'hF, 0, 0);
+          write_finish(id, REG_COMMAND, 32'h0, 4'hF);
+          status_wait_op();
+          ops_settle(500, 1'b0);
+        end
+        drain();
+        tracing = 1'b0;
+        line = "";
+        for (int i = 0; i < TILES; i++)
+          if (accept_trace[i].size() == 2 && ready_fell[i] && fall_edge[i] >= accept_trace[i][0])
+            line = {line, $sformatf(" %0d", fall_edge[i] - accept_trace[i][0])};
+          else
+            line = {line, " after"};
+        $display("%s: A taken this many edges before rast_ready fell:%s", kind.name(), line);
+      end
+    endtask
+
+    // an operation keeps the BASE of the edge at which its command took effect
+    task automatic base_held();
+      logic [31:0] status;
+      reg_write(REG_BASE, 32'h0123_4560);
+      command(3'b001);
+      reg_write(REG_BASE, 32'h0765_4320);
+      reg_expect(REG_BASE, 32'h0765_4320, '1, "written during a save");
+      status_wait_idle();
+      ops_settle(200, 1'b0);
+      reg_write(REG_BASE, 32'h0234_5600);
+      reg_write(REG_STATUS, 32'h6);
+      command(3'b001);
+      ticks(40);
+      axi_reset(4);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_BUSY])
+        fail($sformatf("STATUS %h after s_axi_aresetn during a save, expected busy", status));
+      reg_expect(REG_BASE, 32'h0, '1, "after s_axi_aresetn during a save");
+      status_wait_op();
+      ops_settle(200, 1'b0);
+      set_control(CONTROL_ALL);
+      reg_write(REG_STATUS, 32'h6);
+    endtask
+
+    // two COMMAND writes back to back: the second finds STATUS.busy set and is rejected
+    task automatic command_pair(logic [2:0] first, logic [2:0] second);
+      int id [2];
+      logic [31:0] status;
+      push_op(op_of(first));
+      id[0] = u_axi.write_start(REG_COMMAND, {29'b0, first}, 4'hF, 0, 0);
+      id[1] = u_axi.write_start(REG_COMMAND, {29'b0, second}, 4'hF, 0, 0);
+      write_finish(id[0], REG_COMMAND, 32'h0, 4'hF);
+      write_finish(id[1], REG_COMMAND, 32'h0, 4'hF);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_REJECTED])
+        fail($sformatf("STATUS %h after two COMMAND writes back to back, expected rejected", status));
+      status_wait_op();
+      ops_settle(200, 1'b0);
+      reg_expect(REG_STATUS, 32'h6, 32'hF, "after two COMMAND writes back to back");
+      reg_write(REG_STATUS, 32'h6);
     endtask
 
     task automatic test_saverestore();
@@ -2176,6 +2572,19 @@ module zcull_tb;
         drain();
       end
 
+      // blocks around the hold, and commands back to back
+      u_mem.ready_pct = 100;
+      u_mem.latency_min = 1;
+      u_mem.latency_max = 4;
+      all_sc_ready();
+      hold_sweep(OP_RESTORE, 2, 8);
+      hold_sweep(OP_CLEAR, 2, 8);
+      hold_sweep(OP_SAVE, 2, 8);
+      base_held();
+      reg_write(REG_STATUS, 32'h6);
+      command_pair(3'b100, 3'b001);
+      command_pair(3'b001, 3'b010);
+
       // long read latency: no more than 16 reads outstanding
       u_mem.ready_pct = 100;
       u_mem.latency_min = 40;
@@ -2210,6 +2619,7 @@ module zcull_tb;
       for (int i = 0; i < TILES; i++)
         set_sc_mode(i, SC_RANDOM, 90);
       feed_all(GEN_RANDOM, 2 * scale);
+      reg_write(REG_STATUS, 32'h6);
       ticks(100);
       push_op(OP_BIST);
       tap_dr(1, 64'h1, captured);
@@ -2234,6 +2644,7 @@ module zcull_tb;
       bist_wait_done();
       ops_settle(200, 1'b0);
       bist_check_pass("after a run in mid-traffic");
+      reg_expect(REG_STATUS, 32'h0, 32'h3, "after a BIST run");
       feed_all(GEN_STRADDLE, 32, COV_FULL);
       drain();
       check_counters();
@@ -2282,6 +2693,12 @@ module zcull_tb;
       bist_check_pass("after trst_n during the run");
       drain();
 
+      // blocks around the hold, a COMMAND against the request, status across rst_n
+      all_sc_ready();
+      hold_sweep(OP_BIST, 4, 0);
+      command_bist_race();
+      bist_status_across_reset();
+
       // rst_n during a run: status returns to 0 and March data never reaches a block
       prime(16'h2000, 16'h3000);
       snapshot_stale();
@@ -2305,6 +2722,123 @@ module zcull_tb;
       drain();
       check_counters();
       save_check();
+    endtask
+
+    // a save written on edges around a BIST request: accepted, it runs first and BIST follows
+    task automatic command_bist_race();
+      int updates;
+      int id;
+      bit scan_done;
+      bit rejected;
+      int taken;
+      int refused;
+      int saves_before;
+      logic [31:0] status;
+      logic [63:0] captured;
+      taken = 0;
+      refused = 0;
+      u_mem.ready_pct = 100;
+      all_sc_ready();
+      for (int offset = 2; offset < 18 && refused < 3; offset++) begin
+        prime(16'h2000, 16'h6000);
+        tap_ir(IR_BIST_RUN);
+        reg_write(REG_STATUS, 32'h6);
+        reg_write(REG_BASE, 32'h0070_0000);
+        saves_before = saves_done;
+        updates = u_tap.updates;
+        scan_done = 1'b0;
+        fork
+          begin
+            tap_dr(1, 64'h1, captured);
+            scan_done = 1'b1;
+          end
+        join_none
+        wait (u_tap.updates != updates);
+        ticks(2 * offset + 4);
+        do
+          tick();
+        while (!axi_edge_next);
+        push_op(OP_SAVE);
+        push_op(OP_BIST);
+        bist_follows = 1'b1;
+        id = u_axi.write_start(REG_COMMAND, 32'h1, 4'hF, 0, 0);
+        write_finish(id, REG_COMMAND, 32'h0, 4'hF);
+        ticks(24);
+        reg_read(REG_STATUS, status);
+        rejected = status[STATUS_REJECTED];
+        $display("COMMAND %0d cycles after Update-DR of BIST_RUN: %s", 2 * offset + 4, rejected ? "rejected" : "accepted");
+        if (rejected) begin
+          refused++;
+          if (op_started)
+            fail("a rejected COMMAND started a save");
+          else if (ops.size() > 0 && ops[0].kind == OP_SAVE)
+            void'(ops.pop_front());
+          bist_follows = 1'b0;
+        end else begin
+          taken++;
+        end
+        wait (scan_done);
+        status_wait_idle();
+        bist_wait_done();
+        ops_settle(1000, 1'b0);
+        hold_gap = 1'b0;
+        bist_follows = 1'b0;
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_BUSY] || status[STATUS_DONE] !== !rejected)
+          fail($sformatf("STATUS %h after a %s COMMAND and BIST", status, rejected ? "rejected" : "accepted"));
+        if (saves_done != saves_before + (rejected ? 0 : 1))
+          fail("the save before BIST did not write every record");
+        bist_check_pass("after a run that met a COMMAND");
+        stale_probe(4);
+        drain();
+      end
+      $display("COMMAND against BIST request: %0d accepted and run first, %0d rejected", taken, refused);
+      if (taken == 0 || refused == 0)
+        fail("bench: the COMMAND sweep did not reach both sides of the BIST request");
+      reg_write(REG_STATUS, 32'h6);
+    endtask
+
+    // BIST_STATUS reads 0 from the assertion of rst_n until the first BIST run after it ends
+    task automatic bist_status_across_reset();
+      logic [33:0] tap_status;
+      logic [31:0] status;
+      bist_check_pass("before rst_n");
+      reg_write(REG_STATUS, 32'h6);
+      tap_ir(IR_BIST_STATUS);
+      core_reset_assert();
+      reg_expect(REG_BIST_STATUS, 32'h0, 32'h3, "while rst_n is low");
+      reg_expect(REG_BIST_FAIL, 32'h0, '1, "while rst_n is low");
+      value_while_reset(REG_STATUS, 32'h9, 32'h9, "while rst_n is low");
+      tap_bist_status(tap_status);
+      if (tap_status !== 34'h0)
+        fail($sformatf("TAP BIST_STATUS while rst_n is low is %h", tap_status));
+      ticks(4);
+      core_reset_release();
+      reg_expect(REG_BIST_STATUS, 32'h0, 32'h3, "after rst_n, before a BIST run");
+      wait_ready();
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "after the clear that follows rst_n");
+      tap_bist_status(tap_status);
+      if (tap_status !== 34'h0)
+        fail($sformatf("TAP BIST_STATUS after rst_n, before a BIST run, is %h", tap_status));
+      tap_bist_run();
+      for (int k = 0; k < 100; k++) begin
+        reg_read(REG_BIST_STATUS, status);
+        if (status[2]) begin
+          if (status[1:0] !== 2'b00)
+            fail($sformatf("BIST_STATUS %h during the first run after rst_n", status));
+          break;
+        end
+      end
+      bist_wait_done();
+      ops_settle(500, 1'b0);
+      bist_check_pass("after the first run after rst_n");
+      reg_expect(REG_STATUS, 32'h0, 32'h2, "after a BIST run");
+    endtask
+
+    task automatic value_while_reset(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+      reg_expect(addr, value, mask, what);
+      if (rst_n !== 1'b0)
+        fail("bench: rst_n rose before a read meant for its low time");
     endtask
 
     task automatic test_tap();
@@ -2347,6 +2881,18 @@ module zcull_tb;
       tap_dr(1, 64'h0, captured);
       if (captured[0] !== 1'b0)
         fail("test_mode did not fall with trst_n");
+
+      // Test-Logic-Reset by tms clears test_mode, and Capture-DR loads it
+      tap_ir(IR_SCAN_MODE);
+      tap_dr(1, 64'h1, captured);
+      tap_dr(1, 64'h1, captured);
+      if (captured[0] !== 1'b1)
+        fail("SCAN_MODE capture did not load test_mode");
+      u_tap.reset_by_tms();
+      tap_ir(IR_SCAN_MODE);
+      tap_dr(1, 64'h0, captured);
+      if (captured[0] !== 1'b0)
+        fail("test_mode did not fall in Test-Logic-Reset entered by tms");
 
       // Test-Logic-Reset by tms from within a scan
       tap_ir(IR_BYPASS);
@@ -2578,7 +3124,7 @@ module zcull_tb;
       if (ops.size() != 0)
         fail($sformatf("%0d record operation(s) never took place", ops.size()));
       if (repeats[0] > 3)
-        $display("error: %0d cycles in all with an output high while rst_n is low", repeats[0]);
+        $display("error: %0d cycles in all with an output high after the first edge of rst_n", repeats[0]);
       $display("%0d cycles, %0d core resets, %0d saves, %0d restores, %0d clears, %0d BIST runs, %0d errors",
                cycle, core_resets, saves_done, restores_done, clears_done, bists_done, total_errors());
       $display("FIGURE cycles %0d", cycle);
@@ -2611,6 +3157,7 @@ module zcull_tb;
     forever begin
       @(posedge clk);
       cycle++;
+      edge_time = $realtime;
       #(skew);
       axi_clk_en = ~axi_clk_en;
       bench.drive_all();

@@ -30,6 +30,8 @@ module zcull_tile_memory (
   int           reads = 0;
   int           writes = 0;
   int           peak_outstanding = 0;
+  realtime      fall_time = 1.0e9;
+  realtime      edge_time = 0;
 
   bit           s_fire = 1'b0;
   logic         s_write = 1'b0;
@@ -68,15 +70,20 @@ module zcull_tile_memory (
     s_write = req_write;
     s_addr = req_addr;
     s_wdata = req_wdata;
-    if (rst_n === 1'b0 && req_valid !== 1'b0) begin
+    // tm_req_valid may still be high in the cycle in which rst_n falls
+    if (rst_n === 1'b0 && fall_time < edge_time && req_valid !== 1'b0) begin
       errors++;
       if (errors <= 3)
-        $display("error: tile memory: tm_req_valid is high while rst_n is low at %0t", $time);
+        $display("error: tile memory: tm_req_valid is high after the first edge of rst_n at %0t", $time);
     end
   end
 
+  always @(negedge rst_n)
+    fall_time = $realtime;
+
   always @(posedge clk) begin
     cycle++;
+    edge_time = $realtime;
     #(skew);
     step();
   end
