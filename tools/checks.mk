@@ -1,0 +1,149 @@
+# the project's own checks beside the sign-off command, included by the Makefile
+
+CHECKS := build/checks
+comma := ,
+space := $(subst ,, )
+CHECK_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_THREADS := 4
+
+# four-state simulation of the top from reset, then the same from drawn start states
+XPROP_DIR := $(CHECKS)/xprop
+XPROP_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv) $(wildcard models/*.sv)
+XPROP_CELLS = $(CHECK_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_STARTS := 1 2 3
+XPROP_CYCLES := 600
+SIM_THREADS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+xprop_sim = $(SIM_EXE) sim $(XPROP_RTL) tests/xprop/zcull_xprop_tb.sv $(addprefix -v ,$(XPROP_CELLS)) \
+  --top zcull_xprop_tb --seed 1 $(SIM_THREADS) +cycles=$(XPROP_CYCLES) +trace=$(XPROP_DIR)/$(1).trace $(2) \
+  > $(XPROP_DIR)/$(1).log 2>&1
+
+.PHONY: xprop
+xprop:
+	@rm -rf $(XPROP_DIR)
+	@mkdir -p $(XPROP_DIR)
+	@status=0; \
+	$(call xprop_sim,four_state) || status=1; \
+	grep -q '^XPROP PASS' $(XPROP_DIR)/four_state.log || status=1; \
+	grep -E '^(error|unknown|rast_ready|XPROP)' $(XPROP_DIR)/four_state.log | sed 's/^/four_state: /' || \
+	  tail -n 20 $(XPROP_DIR)/four_state.log; \
+	for start in $(XPROP_STARTS); do \
+	  $(call xprop_sim,random_$$start,--two-state=random:$$start --two-state-module zcull) || status=1; \
+	  grep -q '^XPROP PASS' $(XPROP_DIR)/random_$$start.log || status=1; \
+	  grep -E '^(error|XPROP)' $(XPROP_DIR)/random_$$start.log | sed "s/^/random_$$start: /" || \
+	    tail -n 20 $(XPROP_DIR)/random_$$start.log; \
+	done; \
+	python3 scripts/xprop_compare.py $(XPROP_DIR)/four_state.trace \
+	  $(foreach start,$(XPROP_STARTS),$(XPROP_DIR)/random_$(start).trace) || status=1; \
+	if [ $$status -ne 0 ]; then echo "xprop: FAIL (logs in $(XPROP_DIR))"; exit 1; fi; \
+	echo "xprop: PASS"
+
+# the last netlist of a level: the final one, else one written from the last stage's DEF
+NETLIST_STAGES := route cts place scan floorplan
+netlist_stage = $(firstword $(foreach stage,$(NETLIST_STAGES),$(if $(wildcard build/$(BLOCK)/$(stage)/$(BLOCK).def),$(stage))))
+LAST_NETLIST = $(or $(wildcard build/$(BLOCK)/final/$(BLOCK).v), \
+  $(if $(netlist_stage),$(CHECKS)/netlist/$(BLOCK)/$(netlist_stage).v))
+
+$(CHECKS)/netlist/$(BLOCK)/%.v: build/$(BLOCK)/%/$(BLOCK).def scripts/equiv_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_splash -exit scripts/equiv_netlist.tcl > $(@D)/$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# equivalence of the last netlist with the RTL, scan held off
+EQUIV_DIR = $(CHECKS)/equiv/$(BLOCK)
+EQUIV_BUDGET_S := 600
+zcull_tile_EQUIV_CLOCKS := clk
+zcull_EQUIV_CLOCKS := clk tck
+zcull_tile_SCAN_OUTPUTS := scan_out
+zcull_SCAN_OUTPUTS := scan_out
+zcull_SCAN_BOX_PINS := zcull_tile.scan_in
+EQUIV_NETLIST = $(LAST_NETLIST)
+
+# Synthesis runs again as the flow runs it, with its inner stages written as hints. The
+# same inputs give the same netlist, so the hints fit the flow's own.
+$(EQUIV_DIR)/stages/ladder.txt: build/$(BLOCK)/synth/inputs.sha
+	@rm -rf $(EQUIV_DIR)/stages $(EQUIV_DIR)/synth
+	@mkdir -p $(EQUIV_DIR)/synth
+	SYNTH_TOP=$(BLOCK) SYNTH_OUT=$(EQUIV_DIR)/synth/$(BLOCK).v SYNTH_REPORTS=$(EQUIV_DIR)/synth \
+	SYNTH_FILES="$(RTL)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$($(BLOCK)_BLACKBOXES)" SYNTH_DONT_TOUCH="$($(BLOCK)_DONT_TOUCH)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(CHECK_THREADS) \
+	$(SYNTH_EXE) -e 'rename synthesize synthesize_flow' \
+	  'proc synthesize {args} {synthesize_flow {*}$$args -stages $(abspath $(EQUIV_DIR))/stages}' \
+	  'source tools/synth.tcl' > $(EQUIV_DIR)/synth/synth.log 2>&1 || \
+	  { tail -n 20 $(EQUIV_DIR)/synth/synth.log; exit 1; }
+	@if cmp -s $(EQUIV_DIR)/synth/$(BLOCK).v build/$(BLOCK)/synth/$(BLOCK).v; then \
+	  echo "equiv: synthesis gave the flow's netlist again"; \
+	else \
+	  echo "equiv: synthesis gave a netlist other than the flow's, so the hints may fit it less"; \
+	fi
+	@test -f $@
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/stages/ladder.txt $(EQUIV_NETLIST) scripts/equiv_strip_ports.py
+	@test -n "$(EQUIV_NETLIST)" || { echo "equiv: FAIL, $(BLOCK) has no netlist after synthesis"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
+	@mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL"
+	$(SYNTH_EXE) ref --top $(BLOCK) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  $(addprefix --blackbox ,$($(BLOCK)_BLACKBOXES)) $(addprefix --remove-port ,$($(BLOCK)_SCAN_OUTPUTS)) \
+	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL) > $(EQUIV_DIR)/ref/ref.log 2>&1 || \
+	  { tail -n 20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
+	python3 scripts/equiv_strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/net.v --top $(BLOCK) \
+	  $(addprefix --port ,$($(BLOCK)_SCAN_OUTPUTS)) --golden $(EQUIV_DIR)/ref/ref.v \
+	  $(addprefix --box-pin ,$($(BLOCK)_SCAN_BOX_PINS))
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(BLOCK)'"; \
+	  echo "verilog_design2_top: '$(BLOCK)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$($(BLOCK)_EQUIV_CLOCKS),'$(clock)'))]"; \
+	  $(if $(word 2,$($(BLOCK)_EQUIV_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(CHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQUIV_DIR)/job.yaml
+# the tool refuses a path through a link, and build/ is one
+	status=0; \
+	cd "$$(realpath $(EQUIV_DIR))"; \
+	$(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -n 20 run.log; \
+	if [ $$status -ne 0 ]; then echo "equiv: FAIL, exit $$status (logs in $(EQUIV_DIR))"; exit 1; fi; \
+	echo "equiv: PASS"
+
+# scan shift simulation of a level's routed netlist, with the kit's cell models
+SCAN_DIR = $(CHECKS)/scan_sim/$(BLOCK)
+SCAN_NETLIST = build/$(BLOCK)/final/$(BLOCK).v
+SCAN_CHAINS = build/$(BLOCK)/place/reports/chains.rpt
+SCAN_CELLS = $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v) $(CHECK_CELL_DIR)/empty.v
+zcull_SCAN_PARTS = build/zcull_tile/final/zcull_tile.v
+zcull_SCAN_MODELS = models/fakeregfile_64x64.sv
+
+.PHONY: scan-sim
+scan-sim:
+	@for file in $(SCAN_NETLIST) $($(BLOCK)_SCAN_PARTS) $(SCAN_CHAINS); do \
+	  test -f $$file || { echo "scan-sim: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+# cells of every threshold voltage take the regular cells' models, whose logic is the same
+	@for netlist in $(SCAN_NETLIST) $($(BLOCK)_SCAN_PARTS); do \
+	  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $$netlist > $(SCAN_DIR)/$$(basename $$netlist); \
+	done
+	@echo "scan-sim: $(SCAN_NETLIST), chains of $(SCAN_CHAINS)"
+	@status=0; \
+	$(SIM_EXE) sim $(addprefix $(SCAN_DIR)/,$(notdir $(SCAN_NETLIST) $($(BLOCK)_SCAN_PARTS))) \
+	  $($(BLOCK)_SCAN_MODELS) tests/scan/scan_chain_check.sv tests/scan/$(BLOCK)_scan_tb.sv \
+	  $(addprefix -v ,$(SCAN_CELLS)) -nospecify --top $(BLOCK)_scan_tb --seed 1 $(SIM_THREADS) \
+	  +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/sim.log 2>&1 || status=1; \
+	grep -E '^(test_mode|shifting|chain|error|ERROR|SCAN)' $(SCAN_DIR)/sim.log || tail -n 20 $(SCAN_DIR)/sim.log; \
+	grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "scan-sim: FAIL (log in $(SCAN_DIR))"; exit 1; fi; \
+	echo "scan-sim: PASS"
