@@ -8,6 +8,7 @@ BLOCK ?= zcull_tile
 BLOCKS := zcull_tile zcull
 
 include tools/tools.mk
+include tools/checks.mk
 
 B := build/$(BLOCK)
 
@@ -112,9 +113,11 @@ synth: $(B)/synth/$(BLOCK).v
 
 # layout stages, each from the database of the one before
 PNR_COMMON = flow/common/open.tcl flow/$(BLOCK)/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(MACRO_LEFS) $(MACRO_LIBS)
-floorplan_INPUTS = $(B)/synth/$(BLOCK).v flow/common/floorplan.tcl flow/common/pins.tcl flow/$(BLOCK)/floorplan.tcl
+floorplan_INPUTS = $(B)/synth/$(BLOCK).v flow/common/floorplan.tcl flow/common/pins.tcl flow/$(BLOCK)/floorplan.tcl \
+  flow/common/bumps.tcl $(wildcard flow/$(BLOCK)/macros.tcl)
 scan_INPUTS = $(B)/floorplan/$(BLOCK).odb flow/common/scan.tcl
-place_INPUTS = $(B)/scan/$(BLOCK).odb flow/common/place.tcl flow/common/scan_chains.tcl flow/common/reports.tcl
+place_INPUTS = $(B)/scan/$(BLOCK).odb flow/common/place.tcl flow/common/scan_chains.tcl flow/common/reports.tcl \
+  $(wildcard flow/$(BLOCK)/scan_chains.tcl)
 cts_INPUTS = $(B)/place/$(BLOCK).odb flow/common/cts.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
 route_INPUTS = $(B)/cts/$(BLOCK).odb flow/common/route.tcl flow/common/reports.tcl
 final_INPUTS = $(B)/route/$(BLOCK).odb flow/common/final.tcl flow/common/reports.tcl
@@ -161,7 +164,7 @@ $(B)/views/$(BLOCK).lef: $(B)/views/$(BLOCK)_slow.lib
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(BLOCK)_$(corner).lib) $(B)/views/$(BLOCK).lef
 
 # static IR drop on the placed design
-$(B)/place/ir/inputs.sha: $(B)/place/$(BLOCK).odb flow/common/ir.tcl $(PNR_COMMON) FORCE
+$(B)/place/ir/inputs.sha: $(B)/place/$(BLOCK).odb flow/common/ir.tcl flow/common/bumps.tcl $(PNR_COMMON) FORCE
 	$(call stamp,$(PNR))
 
 $(B)/place/ir/ir.rpt: $(B)/place/ir/inputs.sha
@@ -177,11 +180,8 @@ check: $(B)/place/$(BLOCK).odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 	python3 scripts/check_vt.py $(B)/place/$(BLOCK).def
 
-# Sign-off of constraints and taps, on the placed design where the flow places the
-# block, else on its synthesized netlist.
-zcull_tile_EARLY = $(B)/place/$(BLOCK).def
-zcull_EARLY = $(B)/synth/$(BLOCK).v
-EARLY = $($(BLOCK)_EARLY)
+# sign-off of constraints and taps, on the placed design
+EARLY = $(B)/place/$(BLOCK).def
 
 $(B)/place/$(BLOCK).def: $(B)/place/$(BLOCK).odb
 
@@ -210,12 +210,12 @@ bench:
 	$(call simulate,$(BENCH_FILES),$(CELL_MODELS),zcull_tb,$(SEED),$(BENCH_ARGS)) 2>&1 | tee build/bench/bench.log
 
 # Continuous integration: each level as far as its flow goes, with its checks. The tile
-# goes to its views, which the top's synthesis reads; the top is synthesized only until its
-# floorplan exists.
+# goes to its views, which the top's synthesis reads; the top goes to its clock tree and the
+# drop on its placed grid until its global routes fit.
 .PHONY: ci
 ci:
 	$(MAKE) BLOCK=zcull_tile route views check early
-	$(MAKE) BLOCK=zcull synth early
+	$(MAKE) BLOCK=zcull cts ir check early
 	signoff run signoff/zcull_tile.toml --only lock,design,bench --out build/signoff/zcull_tile.ci
 	signoff run signoff/zcull.toml --only lock,design,bench --out build/signoff/zcull.ci
 

@@ -11,3 +11,7 @@ top_synth_1,worktree (first top RTL; tile view of tile_final_2),synth,-429,-9054
 tile_place_3,worktree (tile RTL abca09e29e49; flow SDC),place,26.1,0,3.1,,,4496.2,24368
 tile_final_3,worktree (tile RTL abca09e29e49; flow SDC),final,7.6,0,8.4,47,0,4624.8,25593
 top_synth_2,worktree (top RTL as of tile_final_3; its tile view),synth,-442,-1037163,,,,54673.5,69973
+top_place_1,worktree (top RTL in progress; flow SDC without the scan_en bound),place,-145.3,-402121,-8.7,,,14848.9,95831
+top_place_4,worktree (top RTL in progress; flow SDC with the scan_en bound),place,-28.2,-311.6,-8.3,,,14080.9,97235
+top_cts_4,worktree (as top_place_4),cts,-214.9,-3990.3,6.1,,,14377.8,100606
+top_route_4,worktree (as top_place_4),route (stopped at global route),,,,260498,,14377.8,100606

@@ -5,9 +5,16 @@ source $flow_dir/$block/clock.tcl
 open_stage place {slow fast}
 run_hook cts
 
+# a block's clock plan may take sinks off the tree while it is built and hang them on it after
+if {[info procs before_clock_tree] ne ""} {
+  before_clock_tree
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
   {*}[run_hook cts_options]
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
 
 # Port delays count from the tree's mean arrival, so the constraints are read again once
 # the tree stands.

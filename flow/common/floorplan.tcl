@@ -73,7 +73,13 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -co
 source $platform_dir/openRoad/make_tracks.tcl
 apply_layers
 
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+# Macros are placed ahead of the taps, so that the rows are cut around them.
+set tap_options {}
+if {[file exists $flow_dir/$block/macros.tcl]} {
+  source $flow_dir/$block/macros.tcl
+  lappend tap_options -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master {*}$tap_options
 
 # block plan: power grid, pins and keep-outs
 source $flow_dir/$block/floorplan.tcl

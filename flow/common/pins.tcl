@@ -27,25 +27,36 @@ proc ports_matching {args} {
   return $result
 }
 
-# x ranges on a layer that supply wires of the block take up, widened by the layer's spacing
-proc supply_columns {layer_name} {
+# Ranges along an axis (x or y) that supply wires on a layer take up, widened by the layer's
+# spacing.
+proc supply_spans {layer_name axis} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set spacing [$layer getSpacing]
-  set columns {}
+  set spans {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $layer} {
-          lappend columns [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$axis eq "x"} {
+          lappend spans [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        } else {
+          lappend spans [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
         }
       }
     }
   }
-  return $columns
+  return $spans
+}
+
+# x ranges on a layer that supply wires of the block take up
+proc supply_columns {layer_name} {
+  return [supply_spans $layer_name x]
 }
 
 proc in_columns {x columns} {
@@ -132,4 +143,73 @@ proc place_north_pins {groups layers {gap_slots 6} {corner 2.0} {pin_length 0.2}
   if {[llength $unplaced]} {
     error "ports left without a pin: [lrange $unplaced 0 9]"
   }
+}
+
+# Pins of the named ports, in order, spread evenly along one edge of the die between two
+# coordinates in um. The free tracks of the layers, clear of supply wires and two pitches
+# apart on each layer, are merged by position, and the pins take evenly spaced ones of them.
+proc place_edge_pins {edge names layers from to {pin_length 0.2}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set across [expr {$edge in {north south} ? "VERTICAL" : "HORIZONTAL"}]
+  set axis [expr {$edge in {north south} ? "x" : "y"}]
+  set low [expr {round($from * $dbu)}]
+  set high [expr {round($to * $dbu)}]
+
+  set candidates {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    if {[$layer getDirection] ne $across} {
+      error "pin layer $layer_name does not cross the $edge edge"
+    }
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set blocked [supply_spans $layer_name $axis]
+    set min_step [expr {2 * [$layer getPitch]}]
+    set last ""
+    foreach position $tracks {
+      if {$position < $low || $position > $high || [in_columns $position $blocked]} {
+        continue
+      }
+      if {$last ne "" && $position - $last < $min_step} {
+        continue
+      }
+      lappend candidates [list $position $layer_name]
+      set last $position
+    }
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  if {[llength $candidates] < [llength $names]} {
+    error "[llength $names] pins from [lindex $names 0] on, [llength $candidates] tracks free on the $edge edge"
+  }
+
+  set count [llength $names]
+  set index 0
+  foreach name $names {
+    lassign [lindex $candidates [expr {int(($index + 0.5) * [llength $candidates] / $count)}]] position layer_name
+    set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
+    set along [expr {$position / double($dbu)}]
+    switch $edge {
+      north {set location [list $along [expr {[$die yMax] / double($dbu) - $pin_length / 2.0}]]}
+      south {set location [list $along [expr {[$die yMin] / double($dbu) + $pin_length / 2.0}]]}
+      east  {set location [list [expr {[$die xMax] / double($dbu) - $pin_length / 2.0}] $along]}
+      west  {set location [list [expr {[$die xMin] / double($dbu) + $pin_length / 2.0}] $along]}
+    }
+    set size [expr {$axis eq "x" ? [list $width $pin_length] : [list $pin_length $width]}]
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# ports with no pin yet
+proc unplaced_ports {} {
+  set unplaced {}
+  foreach name [signal_port_names] {
+    if {![llength [[[ord::get_db_block] findBTerm $name] getBPins]]} {
+      lappend unplaced $name
+    }
+  }
+  return $unplaced
 }

@@ -1,0 +1,25 @@
+name,figure,value
+zcull_tile,bench_accepted_partial_pct,100
+zcull_tile,bench_accepted_pct,100
+zcull_tile,bench_accepted_sparse_pct,100
+zcull_tile,bench_culled_pct,100
+zcull_tile,bench_cycles,6582
+zcull_tile,bench_pair_hazard_stalls,6
+zcull_tile,bench_pair_quad_spacing,7
+zcull_tile,bench_stall_free_spacing,7
+zcull_tile,bench_straddling_pct,100
+zcull_tile,bench_throughput_pct,99.9
+zcull_tile,bench_workload_from_ns,282.9
+zcull_tile,bench_workload_to_ns,2401.9
+zcull_tile,cell_area_um2,4624.82
+zcull_tile,core_area_um2,6326.9
+zcull_tile,die_area_um2,6587.13
+zcull_tile,excepted_endpoints,0
+zcull_tile,exceptions,3
+zcull_tile,hold_slack_ns,0.008064
+zcull_tile,period_ns,0.69
+zcull_tile,power_mw,20.4681
+zcull_tile,setup_slack_ns,0.021137
+zcull_tile,synth_cells,22889
+zcull_tile,timed_endpoints,40454
+zcull_tile,wire_length_um,178425
