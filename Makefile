@@ -214,11 +214,19 @@ bench:
 # drop on its placed grid until its global routes fit.
 .PHONY: ci
 ci:
-	$(MAKE) BLOCK=zcull_tile route views check early
-	$(MAKE) BLOCK=zcull cts ir check early
-	signoff run signoff/zcull_tile.toml --only lock,design,bench --out build/signoff/zcull_tile.ci
-	signoff run signoff/zcull.toml --only lock,design,bench --out build/signoff/zcull.ci
+	bash scripts/ci.sh
 
 .PHONY: clean
 clean:
 	rm -rf $(B)
+
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) BLOCK=zcull_tile final views
+	signoff run signoff/zcull_tile.toml
+	$(MAKE) BLOCK=zcull_tile equiv scan-sim
+	$(MAKE) BLOCK=zcull final
+	signoff run signoff/zcull.toml
+	$(MAKE) BLOCK=zcull equiv scan-sim
+	$(MAKE) xprop

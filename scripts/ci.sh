@@ -1,0 +1,37 @@
+#!/bin/bash
+# every step runs; the run fails if any step fails
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+  echo "=== $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$*")
+  fi
+}
+
+# tile: full flow to its routed layout and views
+step make BLOCK=zcull_tile route views check early
+step python3 scripts/check_stage.py zcull_tile route
+step make BLOCK=zcull_tile equiv scan-sim
+
+# top: as far as its flow goes, which is the clock tree until its global routes fit
+step make BLOCK=zcull cts ir check early
+step python3 scripts/check_stage.py zcull cts
+step make BLOCK=zcull equiv
+
+# own checks and the sign-off's function groups
+step make xprop
+step signoff run signoff/zcull_tile.toml --only lock,design,bench,mutants --out build/signoff/zcull_tile.ci
+step signoff run signoff/zcull.toml --only lock,design,bench,mutants --out build/signoff/zcull.ci
+
+for failure in "${failures[@]}"; do
+  echo "failed: $failure"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
