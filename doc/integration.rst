@@ -7,6 +7,27 @@ tile, and needs a rasterizer, the chip's tile memory, an AXI4-Lite master and a 
 chip's TAP chain. Ports, registers and reset behaviour are specified in the Interface document,
 and the design in the Euphrates-ZCULL specification.
 
+Size, ports and supply
+----------------------
+
+The block is 368.064 x 245.160 um. Its ports are placed by interface:
+
+======  ====================================================================
+edge    ports
+======  ====================================================================
+north   rasterizer streams (``rast_``)
+south   shader-core streams (``sc_``)
+east    tile memory (``tm_``), AXI4-Lite (``s_axi_``) and ``axi_clk_en``
+west    TAP, scan, ``clk`` and ``rst_n``
+======  ====================================================================
+
+Signals route on M1 to M7, and M8 and M9 carry the block's power mesh. The block is fed from 40
+bumps in an 8 x 5 array centred on it, on a 50 um pitch with VDD and VSS alternating, and each
+bump has a 25 um pad over the M9 straps. The block's budget for static drop (3% per rail at 1.25
+times peak load) assumes bumps at these places. A tile draws 20.5 mW in the testbench's workload,
+and each SRAM is counted at 2 mW. The power of the whole block has not yet been measured on a
+routed layout.
+
 Clocks
 ------
 
@@ -123,10 +144,11 @@ Scan
 ~~~~
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en``.
-Chains 2i and 2i+1 pass through tile i. The tester stops ``clk``, sets SCAN_MODE (code 0x2) to 1
-through the TAP, then shifts at 200 MHz with ``scan_en`` high and captures at speed with
-``scan_en`` low. Every port but the TAP is given 2 ns of the 5 ns shift cycle outside the block.
-``scan_out`` is held at 0 while ``scan_en`` is low.
+Chains 2i and 2i+1 pass through tile i. Each chain holds 4,502 or 4,503 flip-flops in the current
+placement, so a full load takes 4,503 shift cycles. The tester stops ``clk``, sets SCAN_MODE
+(code 0x2) to 1 through the TAP, then shifts at 200 MHz with ``scan_en`` high and captures at
+speed with ``scan_en`` low. Every port but the TAP is given 2 ns of the 5 ns shift cycle outside
+the block. ``scan_out`` is held at 0 while ``scan_en`` is low.
 
 Hand-off views
 --------------
@@ -146,8 +168,11 @@ scan chain table                    the 16 chains with their ports and lengths
 BIST instruction table              the sequence above
 ==================================  ========================================================
 
-These views will come with the layout, built by the Makefile from a clean checkout. The BIST
-instruction table is the sequence given above.
+The Makefile builds every view from a clean checkout. The tile's GDS, abstract, Liberty,
+netlist and SPEF come from its signed-off layout, and the SDC files of both levels are in the
+checkout. The top's GDS, netlist and SPEF will follow its routing, which has not been completed,
+and the scan chain table is written by its placement. The BIST instruction table is the sequence
+given above.
 
 The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
 corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is
