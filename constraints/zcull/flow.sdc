@@ -23,3 +23,6 @@ set_false_path -setup -to [get_ports scan_out*]
 # in the at-speed modes it is held. Its setup is therefore bounded by the shift budget here,
 # and its hold check is kept, so that repair still sees the shift hold paths.
 set_max_delay 3000 -from [get_ports scan_en]
+
+# scan_in is read only in shift mode, under the same 5 ns clock and 2 ns tester budget
+set_max_delay 3000 -from [get_ports scan_in*]
