@@ -47,7 +47,7 @@ zcull_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) rtl/tile/zcull_til
 zcull_BLACKBOXES := zcull_tile
 zcull_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(wildcard $(TILE_VIEWS)/zcull_tile.lef)
 zcull_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_VIEWS)/zcull_tile_slow.lib)
-zcull_DONT_TOUCH := *u_icg *u_test_mode_buf *u_bist_active_buf
+zcull_DONT_TOUCH := *u_icg *u_test_mode_buf *u_bist_active_buf *u_reset_bypass
 
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
 $(error BLOCK must be one of $(BLOCKS))
@@ -201,7 +201,7 @@ BENCH_FILES = $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/
   $(wildcard models/*.sv) tb/zcull_ref.sv $(filter-out tb/zcull_ref.sv,$(wildcard tb/*.sv))
 
 # the kit's cell models, for the cells that the wrappers in rtl/lib instantiate
-CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: bench

@@ -4,7 +4,8 @@ Design review
 The architecture of Euphrates-ZCULL was reviewed before design work by working concrete cases
 through it. Each row below is a fault that the review showed, with the fix now in the
 specification and the test or check that covers it. Rows S1 and S2 come from a second review of
-the fixed architecture. Counterexamples C1 to C10 are those of the record path models, which the
+the fixed architecture, and row L1 from the top's first layout, which changed the architecture
+of the save path. Counterexamples C1 to C10 are those of the record path models, which the
 specification lists under Record loop.
 
 .. list-table::
@@ -130,3 +131,15 @@ specification lists under Record loop.
      - A disabled tile bypasses. Every covered quad is forwarded, the records are unchanged, the
        enable is sampled once per block at issue, and both enables reset to 0.
      - testbench run bypass
+   * - L1
+     - Every record path sent its 256-bit record register to the save engine at the east end of
+       the spine, and every tile's 192 counter bits went to the register read mux there. In the
+       top's first layout 2,280 nets crossed the middle of the spine against about 1,250
+       horizontal tracks, and global routing overflowed (run top_route_4).
+     - high
+     - Save reads return on one 256-bit chain along the spine (tiles 0, 4, 5, 1, 2, 6, 7, 3),
+       registered after tile 1 and in the save engine, four cycles after the request. The
+       counters sit at the east end and each tile sends seven registered event bits. 630 nets
+       cross the middle in synthesis.
+     - testbench runs saverestore, workload, bist and resets (every saved record compared); the
+       top's global route

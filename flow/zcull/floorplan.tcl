@@ -4,9 +4,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# The fixed buffers whose pins every mode's constraints name, and the divider's clock gate,
-# stay as synthesis left them: repair would take a buffer out or size the gate.
-foreach pattern {*u_test_mode_buf.u_buf *u_bist_active_buf.u_buf *u_axi_clock_gate.u_icg} {
+# The fixed buffers whose pins every mode's constraints name, the reset bypass cell and the
+# divider's clock gate stay as synthesis left them: repair would take a buffer out or size a gate.
+foreach pattern {*u_test_mode_buf.u_buf *u_bist_active_buf.u_buf *u_reset_bypass.u_cell *u_axi_clock_gate.u_icg} {
   set found 0
   foreach inst [$db_block getInsts] {
     if {[string match $pattern [$inst getName]]} {

@@ -52,9 +52,10 @@ module quad_buffer (
   transfer_t  slot [SLOTS];
   logic [2:0] write_ptr;
   logic [2:0] read_ptr;
-  logic [2:0] stored;
-  logic [2:0] stored_up;
-  logic [2:0] stored_down;
+  logic [2:0] head_ptr;
+  logic [3:0] stored;
+  logic       moved;
+  logic       available;
   logic       load;
   logic       taken;
 
@@ -62,73 +63,73 @@ module quad_buffer (
     return (ptr == 3'(SLOTS - 1)) ? 3'd0 : ptr + 3'd1;
   endfunction
 
-  assign taken       = sc_valid && sc_ready;
-  assign load        = (stored != 3'd0) && (!sc_valid || sc_ready);
-  assign stored_up   = stored + 3'd1;
-  assign stored_down = stored - 3'd1;
-
   always_ff @(posedge clk) begin
     if (in_valid) begin
       slot[write_ptr] <= in_transfer;
     end
   end
 
-  // the counts are formed ahead of the late shader core ready, which only selects among them
+  // The read pointer and the count follow a move into the port register one edge late, so
+  // that sc_ready reaches only the port register and a few flops. Until they catch up, moved
+  // marks the slot already copied, and stored may count eight.
+  assign head_ptr  = moved ? advance(read_ptr) : read_ptr;
+  assign available = (stored > 4'd1) || (stored == 4'd1 && !moved);
+  assign taken     = sc_valid && sc_ready;
+  assign load      = available && (!sc_valid || sc_ready);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       stored    <= '0;
+      moved     <= 1'b0;
     end else begin
       if (in_valid) begin
         write_ptr <= advance(write_ptr);
       end
-      if (load) begin
-        read_ptr <= advance(read_ptr);
-      end
-      if (in_valid && !load) begin
-        stored <= stored_up;
-      end else if (!in_valid && load) begin
-        stored <= stored_down;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quad_credit <= 1'b0;
-    end else begin
-      quad_credit <= taken;
+      read_ptr <= head_ptr;
+      stored   <= stored + 4'(in_valid) - 4'(moved);
+      moved    <= load;
     end
   end
 
   // shader core port register, valid cleared one edge ahead of the buffer by the synchronized reset
   transfer_t out_transfer;
+  transfer_t head;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || rst) begin
       sc_valid <= 1'b0;
     end else begin
-      sc_valid <= load || (sc_valid && !sc_ready);
+      sc_valid <= available || (sc_valid && !sc_ready);
     end
   end
 
   // pointer values past the last slot never occur
-  transfer_t head;
-
   always_comb begin
     head = slot[0];
     for (int i = 1; i < SLOTS; i++) begin
-      if (read_ptr == 3'(i)) begin
+      if (head_ptr == 3'(i)) begin
         head = slot[i];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_transfer <= head;
+  // both values of the port register are formed ahead, so that sc_ready is its last select
+  transfer_t offered;
+  transfer_t kept;
+
+  always_comb begin
+    offered = available ? head : out_transfer;
+    kept    = (available && !sc_valid) ? head : out_transfer;
+    if (rst) begin
+      offered.mask = '0;
+      kept.mask    = '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_transfer <= sc_ready ? offered : kept;
   end
 
   assign sc_mask = out_transfer.mask;
@@ -141,6 +142,16 @@ module quad_buffer (
   logic [2:0] mask_count;
 
   assign mask_count = 3'(sc_mask[0]) + 3'(sc_mask[1]) + 3'(sc_mask[2]) + 3'(sc_mask[3]);
-  assign quads_sent = taken ? mask_count : 3'd0;
+
+  // credit and quads sent, registered at the edge of the transfer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_credit <= 1'b0;
+      quads_sent  <= '0;
+    end else begin
+      quad_credit <= taken;
+      quads_sent  <= taken ? mask_count : 3'd0;
+    end
+  end
 
 endmodule

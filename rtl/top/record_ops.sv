@@ -1,6 +1,7 @@
 module record_ops (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_sync_n,
   input  logic          cmd_save,
   input  logic          cmd_restore,
   input  logic          cmd_clear,
@@ -8,7 +9,7 @@ module record_ops (
   input  logic          bist_request,
   input  logic          bist_busy,
   input  logic [7:0]    path_idle,
-  input  logic [2047:0] mnt_rdata_all,
+  input  logic [255:0]  mnt_rdata,
   output logic          hold,
   output logic          ops_busy,
   output logic          ops_init,
@@ -31,7 +32,8 @@ module record_ops (
 
   // path_idle is trusted from the third cycle after hold rises
   localparam int SETTLE_CYCLES = 4;
-  localparam int READ_LATENCY = 3;
+  // a save read requested in cycle t is on mnt_rdata, at the end of the read chain, in cycle t+4
+  localparam int SAVE_LATENCY = 4;
   localparam int TAIL_CYCLES = 3;
   localparam int MAX_READS = 16;
 
@@ -66,30 +68,38 @@ module record_ops (
   logic         all_idle;
   logic [1:0]   tail;
   logic [9:0]   count;
-  logic [9:0]   count_next;
   logic [9:0]   next_record;
+  logic [9:0]   requested;
   logic [9:0]   responses;
   logic [4:0]   outstanding;
   logic [4:0]   outstanding_next;
-  logic [1:0]   latency;
+  logic [4:0]   in_flight;
+  logic [2:0]   latency;
   logic         sending;
+  logic         capture;
+  logic         launch;
+  logic         accepted;
   logic [26:0]  address;
-  logic         accept;
   logic         done_first;
   logic         done_second;
-  logic [255:0] record;
-  logic [255:0] read_record;
+  logic [255:0] save_record;
+  logic [255:0] write_record;
 
   assign cmd_any    = cmd_save || cmd_restore || cmd_clear;
   assign cmd_kind   = cmd_save ? OP_SAVE : (cmd_restore ? OP_RESTORE : OP_CLEAR);
   assign start_kind = op_pending ? op_kind : cmd_kind;
 
-  // restore request window
-  assign accept     = tm_req_valid && tm_req_ready;
-  assign count_next = accept ? count + 10'd1 : count;
+  // Requests to the tile memory. tm_req_ready reaches only the valid and accepted registers,
+  // and the engine moves on one edge after the acceptance, so a request is offered at most in
+  // every second cycle.
+  assign capture   = state == SAVE && !sending && latency == 3'(SAVE_LATENCY);
+  assign requested = count + 10'(accepted);
+  assign in_flight = outstanding + 5'(accepted);
+  assign launch    = capture || (state == RESTORE && !tm_req_valid && !requested[9]
+                                 && in_flight < 5'(MAX_READS));
 
   always_comb begin
-    case ({accept, tm_rsp_valid})
+    case ({accepted, tm_rsp_valid})
       2'b10:   outstanding_next = outstanding + 5'd1;
       2'b01:   outstanding_next = outstanding - 5'd1;
       default: outstanding_next = outstanding;
@@ -97,7 +107,24 @@ module record_ops (
   end
 
   assign next_record = count + 10'd1;
-  assign read_record = mnt_rdata_all[256*count[8:6] +: 256];
+
+  // the request valid is cleared by the synchronized reset, one edge ahead of the engine, so
+  // that the port drops at the first edge after rst_n falls
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || rst) begin
+      tm_req_valid <= 1'b0;
+    end else begin
+      tm_req_valid <= (tm_req_valid && !tm_req_ready) || launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= tm_req_valid && tm_req_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,7 +149,6 @@ module record_ops (
       ops_raddr    <= '0;
       ops_wen      <= '0;
       ops_waddr    <= '0;
-      tm_req_valid <= 1'b0;
       tm_req_write <= 1'b0;
       done_first   <= 1'b0;
       done_second  <= 1'b0;
@@ -188,7 +214,6 @@ module record_ops (
               OP_RESTORE: begin
                 state        <= RESTORE;
                 tm_req_write <= 1'b0;
-                tm_req_valid <= 1'b1;
               end
               default: begin
                 state <= CLEAR;
@@ -204,17 +229,15 @@ module record_ops (
         // one record at a time: read all four macros of a tile, then one write request
         SAVE: begin
           if (!sending) begin
-            if (latency == 2'(READ_LATENCY)) begin
-              sending      <= 1'b1;
-              tm_req_valid <= 1'b1;
+            if (capture) begin
+              sending <= 1'b1;
             end else begin
-              latency <= latency + 2'd1;
+              latency <= latency + 3'd1;
             end
-          end else if (tm_req_ready) begin
-            sending      <= 1'b0;
-            tm_req_valid <= 1'b0;
-            address      <= address + 27'd1;
-            latency      <= '0;
+          end else if (accepted) begin
+            sending <= 1'b0;
+            address <= address + 27'd1;
+            latency <= '0;
             if (count[8:0] == 9'd511) begin
               state <= TAIL;
               tail  <= '0;
@@ -228,10 +251,9 @@ module record_ops (
 
         // reads are issued ahead of the responses, which are written as they arrive
         RESTORE: begin
-          count        <= count_next;
-          outstanding  <= outstanding_next;
-          tm_req_valid <= !count_next[9] && (outstanding_next < 5'(MAX_READS));
-          if (accept) begin
+          count       <= requested;
+          outstanding <= outstanding_next;
+          if (accepted) begin
             address <= address + 27'd1;
           end
           if (tm_rsp_valid) begin
@@ -247,8 +269,7 @@ module record_ops (
 
         // the last maintenance access drains through the record paths before they are released
         TAIL: begin
-          tail         <= tail + 2'd1;
-          tm_req_valid <= 1'b0;
+          tail <= tail + 2'd1;
           if (tail == 2'(TAIL_CYCLES - 1)) begin
             ops_active <= 1'b0;
             if (initializing) begin
@@ -280,19 +301,21 @@ module record_ops (
     end
   end
 
-  // one register holds the record on its way in either direction
+  // A record read for a save is kept beside the tile memory pins, and the one written to the
+  // srams in its own register, which feeds the record paths.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      save_record <= mnt_rdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       INIT, CLEAR: begin
-        record <= '1;
-      end
-      SAVE: begin
-        if (!sending && latency == 2'(READ_LATENCY)) begin
-          record <= read_record;
-        end
+        write_record <= '1;
       end
       RESTORE: begin
-        record <= tm_rsp_rdata;
+        write_record <= tm_rsp_rdata;
       end
       default: begin
       end
@@ -303,8 +326,8 @@ module record_ops (
   assign ops_busy       = holding;
   assign ops_init       = initializing;
   assign ops_done_pulse = done_first || done_second;
-  assign ops_wdata      = record;
-  assign tm_req_wdata   = record;
+  assign ops_wdata      = write_record;
+  assign tm_req_wdata   = save_record;
   assign tm_req_addr    = {address, 5'b0};
 
 endmodule

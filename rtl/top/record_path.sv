@@ -1,4 +1,6 @@
-module record_path (
+module record_path #(
+  parameter bit CHAIN_REGISTER = 1'b0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_sync_n,
@@ -59,7 +61,8 @@ module record_path (
   input  logic         ops_wen,
   input  logic [5:0]   ops_waddr,
   input  logic [255:0] ops_wdata,
-  output logic [255:0] mnt_rdata,
+  input  logic [255:0] chain_in,
+  output logic [255:0] chain_out,
 
   input  logic         bist_active,
   input  logic         bist_ren,
@@ -73,9 +76,7 @@ module record_path (
   output logic [3:0]   bist_fail,
 
   output logic         ev_block_in,
-  output logic         ev_culled,
-  output logic         ev_accepted,
-  output logic         ev_straddled,
+  output logic [1:0]   ev_class,
   output logic [2:0]   ev_quads,
   output logic         ev_hazard
 );
@@ -97,6 +98,7 @@ module record_path (
   block_t head;
   logic   skid_valid;
   logic   issue;
+  logic   block_taken;
 
   assign rast_block = '{pos: rast_pos, cov: rast_cov, prim: rast_prim, z0: rast_z0, dzdx: rast_dzdx,
                         dzdy: rast_dzdy};
@@ -111,7 +113,7 @@ module record_path (
     .in_valid   (rast_valid),
     .in_ready   (rast_ready),
     .in_data    (rast_block),
-    .take       (ev_block_in),
+    .take       (block_taken),
     .pop        (issue),
     .head_valid (head_valid),
     .head_data  (head),
@@ -126,11 +128,12 @@ module record_path (
   logic        credit_back;
   logic        returning;
   logic        waiting;
+  logic        hazard;
 
   assign returning = upd_valid && (upd_pos == head.pos);
   assign waiting   = in_flight[head.pos] && !returning;
   assign issue     = head_valid && (credits != 4'd0) && !waiting;
-  assign ev_hazard = head_valid && waiting;
+  assign hazard    = head_valid && waiting;
 
   // a set and a clear of one bit at one edge leave it set
   always_ff @(posedge clk) begin
@@ -200,6 +203,16 @@ module record_path (
   assign mnt_write_addr = bist_active ? bist_waddr : ops_waddr;
   assign mnt_write_data = bist_active ? {256{bist_wdata_bit}} : ops_wdata;
 
+  // A read of record_ops reaches the sram at the second edge after its request and the top
+  // record register at the third. The sram reads the same word again one edge later, so that
+  // the record register shows it for a second cycle and its sram input keeps a single mux
+  // level. The slice of the read chain is selected in both cycles, which lines it up with the
+  // register of the chain.
+  logic       ops_read;
+  logic       ops_read_sram;
+  logic       ops_read_again;
+  logic [3:0] chain_select;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mnt_select <= 1'b0;
@@ -207,13 +220,27 @@ module record_path (
       mnt_wen    <= 1'b0;
     end else begin
       mnt_select <= ops_active || bist_active;
-      mnt_ren    <= bist_active ? bist_ren : ops_ren;
+      mnt_ren    <= bist_active ? bist_ren : (ops_ren || ops_read);
       mnt_wen    <= mnt_write;
     end
   end
 
   always_ff @(posedge clk) begin
     mnt_raddr <= bist_active ? bist_raddr : ops_raddr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ops_read       <= 1'b0;
+      ops_read_sram  <= 1'b0;
+      ops_read_again <= 1'b0;
+      chain_select   <= '0;
+    end else begin
+      ops_read       <= ops_ren && !bist_active;
+      ops_read_sram  <= ops_read;
+      ops_read_again <= ops_read_sram;
+      chain_select   <= {4{ops_read_sram || ops_read_again}};
+    end
   end
 
   // top update register
@@ -238,10 +265,6 @@ module record_path (
     update_class  <= upd_class;
     update_record <= upd_valid ? upd_record : mnt_write_data;
   end
-
-  assign ev_culled    = update_valid && (update_class == 2'd0);
-  assign ev_accepted  = update_valid && (update_class == 2'd1);
-  assign ev_straddled = update_valid && (update_class == 2'd2);
 
   // write register, the record written at the last edge
   logic         written_valid;
@@ -286,7 +309,7 @@ module record_path (
     end
   end
 
-  // the top record register also returns maintenance reads, three cycles after their request
+  // the top record register also returns maintenance reads
   for (genvar k = 0; k < 4; k++) begin : g_forward
     always_ff @(posedge clk) begin
       if (from_update[k]) begin
@@ -299,8 +322,23 @@ module record_path (
     end
   end
 
-  assign mnt_rdata  = record;
   assign blk_record = record;
+
+  // maintenance read chain, one record wide, towards record_ops
+  logic [255:0] chain_merge;
+
+  for (genvar k = 0; k < 4; k++) begin : g_chain
+    assign chain_merge[64*k +: 64] = chain_in[64*k +: 64]
+                                     | (record[64*k +: 64] & {64{chain_select[k]}});
+  end
+
+  if (CHAIN_REGISTER) begin : g_chain_register
+    always_ff @(posedge clk) begin
+      chain_out <= chain_merge;
+    end
+  end else begin : g_chain_through
+    assign chain_out = chain_merge;
+  end
 
   // block to the tile
   always_ff @(posedge clk) begin
@@ -347,6 +385,19 @@ module record_path (
       .rdata    (record[64*k +: 64]),
       .fail     (bist_fail[k])
     );
+  end
+
+  // counter events, registered at the edge of the event so that only registers cross the spine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_block_in <= 1'b0;
+      ev_class    <= '0;
+      ev_hazard   <= 1'b0;
+    end else begin
+      ev_block_in <= block_taken;
+      ev_class    <= (update_valid && update_class != 2'd3) ? update_class + 2'd1 : 2'd0;
+      ev_hazard   <= hazard;
+    end
   end
 
   // idle once every block taken has returned its update and that update is written

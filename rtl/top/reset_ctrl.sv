@@ -17,7 +17,12 @@ module reset_ctrl (
   );
 
   // the synchronizer is bypassed in test mode so the tester drives the reset directly
-  assign rst_sync_n = test_mode ? rst_n : released;
+  reset_bypass u_reset_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .released   (released),
+    .rst_sync_n (rst_sync_n)
+  );
 
   always_ff @(posedge clk) begin
     core_rst <= !rst_sync_n;

@@ -2,44 +2,50 @@ module tile_counters (
   input  logic         clk,
   input  logic         rst,
   input  logic         ev_block_in,
-  input  logic         ev_culled,
-  input  logic         ev_accepted,
-  input  logic         ev_straddled,
+  input  logic [1:0]   ev_class,
   input  logic [2:0]   ev_quads,
   input  logic         ev_hazard,
   input  logic [5:0]   clear,
   output logic [191:0] value
 );
 
-  logic [4:0]  event_q;
-  logic [4:0]  event_q2;
+  logic        block_in_q;
+  logic        culled_q;
+  logic        accepted_q;
+  logic        straddled_q;
   logic [2:0]  quads_q;
-  logic [2:0]  quads_q2;
+  logic        hazard_q;
   logic [2:0]  step  [6];
   logic [31:0] count [6];
 
-  // an event is counted at the second edge after its handshake. a clear acts at the two clk edges
-  // that follow the axi_clk edge raising it, so the events counted at those edges are lost
+  // The events come registered from the record path at the edge of their handshake, and are
+  // counted at the second edge after it. The class comes coded (1 culled, 2 accepted,
+  // 3 straddling) to save wires along the spine. A clear acts at the two clk edges that follow
+  // the axi_clk edge raising it, so the events counted at those edges are lost.
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_q  <= '0;
-      event_q2 <= '0;
-      quads_q  <= '0;
-      quads_q2 <= '0;
+      block_in_q  <= 1'b0;
+      culled_q    <= 1'b0;
+      accepted_q  <= 1'b0;
+      straddled_q <= 1'b0;
+      quads_q     <= '0;
+      hazard_q    <= 1'b0;
     end else begin
-      event_q  <= {ev_hazard, ev_straddled, ev_accepted, ev_culled, ev_block_in};
-      event_q2 <= event_q;
-      quads_q  <= ev_quads;
-      quads_q2 <= quads_q;
+      block_in_q  <= ev_block_in;
+      culled_q    <= ev_class == 2'd1;
+      accepted_q  <= ev_class == 2'd2;
+      straddled_q <= ev_class == 2'd3;
+      quads_q     <= ev_quads;
+      hazard_q    <= ev_hazard;
     end
   end
 
-  assign step[0] = {2'b0, event_q2[0]};
-  assign step[1] = {2'b0, event_q2[1]};
-  assign step[2] = {2'b0, event_q2[2]};
-  assign step[3] = {2'b0, event_q2[3]};
-  assign step[4] = quads_q2;
-  assign step[5] = {2'b0, event_q2[4]};
+  assign step[0] = {2'b0, block_in_q};
+  assign step[1] = {2'b0, culled_q};
+  assign step[2] = {2'b0, accepted_q};
+  assign step[3] = {2'b0, straddled_q};
+  assign step[4] = quads_q;
+  assign step[5] = {2'b0, hazard_q};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 6; c++) begin

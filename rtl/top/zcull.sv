@@ -163,19 +163,18 @@ module zcull (
   logic          bist_go;
   logic          bist_busy;
   logic [7:0]    path_idle;
-  logic [2047:0] mnt_rdata_all;
+  logic [255:0]  mnt_rdata;
   logic          ops_active;
   logic [7:0]    ops_ren;
   logic [5:0]    ops_raddr;
   logic [7:0]    ops_wen;
   logic [5:0]    ops_waddr;
   logic [255:0]  ops_wdata;
-  logic          ops_req_valid;
-  logic          tm_enable;
 
   record_ops u_record_ops (
     .clk            (clk),
     .rst            (core_rst),
+    .rst_sync_n     (rst_sync_n),
     .cmd_save       (cmd_save),
     .cmd_restore    (cmd_restore),
     .cmd_clear      (cmd_clear),
@@ -183,7 +182,7 @@ module zcull (
     .bist_request   (bist_start),
     .bist_busy      (bist_busy),
     .path_idle      (path_idle),
-    .mnt_rdata_all  (mnt_rdata_all),
+    .mnt_rdata      (mnt_rdata),
     .hold           (hold),
     .ops_busy       (ops_busy),
     .ops_init       (ops_init),
@@ -195,7 +194,7 @@ module zcull (
     .ops_wen        (ops_wen),
     .ops_waddr      (ops_waddr),
     .ops_wdata      (ops_wdata),
-    .tm_req_valid   (ops_req_valid),
+    .tm_req_valid   (tm_req_valid),
     .tm_req_ready   (tm_req_ready),
     .tm_req_write   (tm_req_write),
     .tm_req_addr    (tm_req_addr),
@@ -203,14 +202,6 @@ module zcull (
     .tm_rsp_valid   (tm_rsp_valid),
     .tm_rsp_rdata   (tm_rsp_rdata)
   );
-
-  // record_ops is reset one edge after the synchronized reset falls. Its request valid is masked
-  // by a register of that reset, so that the port drops at the first edge as rast_ready does.
-  always_ff @(posedge clk) begin
-    tm_enable <= rst_sync_n;
-  end
-
-  assign tm_req_valid = ops_req_valid && tm_enable;
 
   // BIST
   logic        bist_active;
@@ -273,16 +264,33 @@ module zcull (
   logic [7:0]          sram_wen;
   logic [7:0][5:0]     sram_waddr;
   logic [7:0][255:0]   sram_wdata;
+  logic [7:0][255:0]   chain_in;
+  logic [7:0][255:0]   chain_out;
+
+  // The maintenance read chain runs from west to east through tiles 0 4 5 1 2 6 7 3, so that it
+  // changes between the sram rows only within a column. It is registered after tile 1, and
+  // record_ops registers its end.
+  localparam int CHAIN_FROM [8] = '{-1, 5, 1, 7, 0, 4, 2, 6};
+  localparam int CHAIN_LAST = 3;
+  localparam logic [7:0] CHAIN_REGISTERED = 8'b0000_0010;
+
+  assign mnt_rdata = chain_out[CHAIN_LAST];
 
   for (genvar i = 0; i < 8; i++) begin : g_path
     logic       ev_block_in;
-    logic       ev_culled;
-    logic       ev_accepted;
-    logic       ev_straddled;
+    logic [1:0] ev_class;
     logic [2:0] ev_quads;
     logic       ev_hazard;
 
-    record_path u_record_path (
+    if (CHAIN_FROM[i] < 0) begin : g_chain_start
+      assign chain_in[i] = '0;
+    end else begin : g_chain_link
+      assign chain_in[i] = chain_out[CHAIN_FROM[i]];
+    end
+
+    record_path #(
+      .CHAIN_REGISTER (CHAIN_REGISTERED[i])
+    ) u_record_path (
       .clk              (clk),
       .rst              (core_rst),
       .rst_sync_n       (rst_sync_n),
@@ -338,7 +346,8 @@ module zcull (
       .ops_wen          (ops_wen[i]),
       .ops_waddr        (ops_waddr),
       .ops_wdata        (ops_wdata),
-      .mnt_rdata        (mnt_rdata_all[256*i +: 256]),
+      .chain_in         (chain_in[i]),
+      .chain_out        (chain_out[i]),
       .bist_active      (bist_active),
       .bist_ren         (bist_ren),
       .bist_raddr       (bist_raddr),
@@ -350,24 +359,22 @@ module zcull (
       .bist_clear_fails (bist_clear_fails),
       .bist_fail        (bist_fail[4*i +: 4]),
       .ev_block_in      (ev_block_in),
-      .ev_culled        (ev_culled),
-      .ev_accepted      (ev_accepted),
-      .ev_straddled     (ev_straddled),
+      .ev_class         (ev_class),
       .ev_quads         (ev_quads),
       .ev_hazard        (ev_hazard)
     );
 
+    // The counters belong at the east end beside their read multiplexer, so only the seven
+    // registered event bits of each tile run along the spine.
     tile_counters u_counters (
-      .clk          (clk),
-      .rst          (core_rst),
-      .ev_block_in  (ev_block_in),
-      .ev_culled    (ev_culled),
-      .ev_accepted  (ev_accepted),
-      .ev_straddled (ev_straddled),
-      .ev_quads     (ev_quads),
-      .ev_hazard    (ev_hazard),
-      .clear        (cnt_clear[6*i +: 6]),
-      .value        (cnt_value[192*i +: 192])
+      .clk         (clk),
+      .rst         (core_rst),
+      .ev_block_in (ev_block_in),
+      .ev_class    (ev_class),
+      .ev_quads    (ev_quads),
+      .ev_hazard   (ev_hazard),
+      .clear       (cnt_clear[6*i +: 6]),
+      .value       (cnt_value[192*i +: 192])
     );
   end
 
