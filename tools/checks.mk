@@ -9,7 +9,7 @@ CHECK_THREADS := 4
 # four-state simulation of the top from reset, then the same from drawn start states
 XPROP_DIR := $(CHECKS)/xprop
 XPROP_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv) $(wildcard models/*.sv)
-XPROP_CELLS = $(CHECK_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_CELLS = $(CHECK_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CHECK_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_STARTS := 1 2 3
 XPROP_CYCLES := 600
 SIM_THREADS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
