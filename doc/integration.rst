@@ -10,7 +10,7 @@ and the design in the Euphrates-ZCULL specification.
 Size, ports and supply
 ----------------------
 
-The block is 368.064 x 245.160 um. Its ports are placed by interface:
+The block is 368.064 x 266.760 um. Its ports are placed by interface:
 
 ======  ====================================================================
 edge    ports

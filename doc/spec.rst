@@ -522,19 +522,19 @@ Floorplan
 
 The die holds two rows of four tiles around a horizontal SRAM spine. Tiles 0 to 3 form the north
 row, west to east, in orientation MX, and tiles 4 to 7 the south row in R0, so that every tile's
-port edge faces the spine. The die is 368.064 x 245.160 um.
+port edge faces the spine. The die is 368.064 x 266.760 um.
 
 ==================  ==============================================================================
 item                placement
 ==================  ==============================================================================
-tiles               x = 5.184 + 88.56 (i mod 4), y = 5.94 for tiles 4 to 7 and 157.68 for tiles 0
+tiles               x = 5.184 + 88.56 (i mod 4), y = 5.94 for tiles 4 to 7 and 179.28 for tiles 0
                     to 3, so the channels between tiles are 7.776 um
 west margin         5.184 um, for the TAP and the clock and reset entry
 east column         16.416 um, for the AXI4-Lite slave, registers, save/restore engine and BIST
                     controller, and the 662 east pins
 port strips         5.94 um along the north and south edges
-spine               70.2 um high, from y = 87.48 to 157.68
-SRAM rows           y = 89.664 for the south tiles' macros and 127.488 for the north tiles'
+spine               91.8 um high, from y = 87.48 to 179.28
+SRAM rows           y = 89.664 for the south tiles' macros and 149.088 for the north tiles'
 SRAM slots          tile x + 11.232, + 36.872, + 45.232 and + 70.872, in orientations MY, R0, MY
                     and R0, for macros 0 to 3
 pair channels       17.28 um between the two macros of a pair
@@ -569,20 +569,21 @@ are used, because the router closes every region to other cells and the spine th
 room.
 
 Tiles route on M1 to M6, with their supply pins on M6. The top routes signals up to M7, and M8
-and M9 carry power. In the top, M1 and M2 rails under the rows are crossed by M5 straps at the
-tile's pitch of 1.08 um, M6 straps at 2.7 um and M7 straps at 5.4 um, which land on the tiles'
+and M9 carry power. In the top, M1 and M2 rails under the rows are crossed by M5 straps at
+2.16 um (twice the tile's pitch), M6 straps at 5.4 um and M7 straps at 5.4 um, which land on the tiles'
 M6 pins. The tiles' grid keeps a halo of 0.3 um, so that no M5 strap of the spine ends against a
 tile's M5 pin. M9 is thin, so M8 and M9 form a dense mesh of 0.48 um straps on a 1.2 um pitch,
 which fills 40% of each layer with each net. The bumps form an 8 x 5 array centred on the die,
 on a 50 um pitch with VDD and VSS alternating, and each has a 25 um pad. The sign-off feeds each
 net only at its own bumps, at nine points on the three M9 straps under each pad.
 
-The spine does not route yet. In top_route_4 global routing overflowed by 260,498 tracks, nearly
-all of them east to west in the spine, because 2,280 nets cross its middle (x = 184 um) where
-only about 1,250 tracks pass the SRAM rows. Most of them carry every record path's record to the
-save/restore engine and every tile's counters to the AXI4-Lite read multiplexer. The RTL is being
-changed to a chained maintenance read bus, into which each record path merges its record on the
-way east.
+The top does not route yet. In top_route_4 global routing overflowed by 260,498 tracks, nearly
+all of them east to west in the spine, because 2,280 nets crossed its middle (x = 184 um) where
+only about 1,250 tracks pass the SRAM rows. Save reads now return on one chain along the spine
+and the counters sit at the east end (Design review, row L1), the spine was raised from 70.2 to
+91.8 um and the top's M5 and M6 straps were thinned out. The overflow fell to 49,008 tracks
+(top_route_6), now mostly vertical in the channels between the north tiles, whose cause is not
+yet found. Top spine routing, in the run records, gives each attempt.
 
 Budgets
 -------
@@ -630,7 +631,8 @@ so the spine is more than half full, but its height is still set by the macro ro
 The die was planned at 4 x 79 + 3 x 8 = 340 um by 2 x 79 + 70 + 2 x 5 = 238 um. As built it is
 5.184 + 4 x 80.784 + 3 x 7.776 + 16.416 = 368.064 um wide, because the tiles are 80.8 um and the
 east column of 16.4 um holds the AXI4-Lite, save/restore and BIST logic and the 662 east pins.
-It is 2 x 5.94 + 2 x 81.54 + 70.2 = 245.16 um high.
+It is 2 x 5.94 + 2 x 81.54 + 91.8 = 266.76 um high, with the spine raised from the planned 70.2
+um to give its routes room.
 
 Record loop
 ~~~~~~~~~~~
@@ -740,18 +742,16 @@ The figures measured so far are:
 ==========================  ===============  ==========================  ==========================
 target                      limit            tile                        top
 ==========================  ===============  ==========================  ==========================
-setup slack                 0 or more        +21 ps at sign-off          -28 ps at placement
-                                                                         (top_place_4), -215 ps
-                                                                         after the clock tree
-                                                                         (top_cts_4)
-hold slack                  0 or more        +8 ps at sign-off           +6.1 ps (top_cts_4)
-SLVT share                  at most 25%      7.0%                        7.1% (top_cts_4)
-hold buffers                under 7% of      1.1%                        1.75% (top_cts_4)
+setup slack                 0 or more        +21 ps at sign-off          -15.5 ps at placement,
+                                                                         +1.0 ps after the clock
+                                                                         tree (top_route_6)
+hold slack                  0 or more        +8 ps at sign-off           +6.1 ps (top_route_6)
+SLVT share                  at most 25%      7.0%                        6.4% (top_route_6)
+hold buffers                under 7% of      1.1%                        1.56% (top_route_6)
                             cell area
-utilization                 72% (tile)       73.6%                       56.2% of the spine
-                                                                         beside the SRAMs
-static IR drop at peak      0.4% tile,       0.30% VDD, 0.31% VSS        1.68% VDD, 1.97% VSS
-                            2.0% top
+utilization                 72% (tile)       73.6%                       77.3% of the core
+static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  2.10% VDD, 1.90% VSS at
+                            2.0% top                                     74 mW a tile (top_route_6)
 chain balance               within 2%                                    0.02%
 record loop                 10 cycles        8 cycles
 throughput                  99 or more       99.9 (workload run)
@@ -761,11 +761,12 @@ power                                        20.5 mW in the workload
 The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS, and its other
 figures from tile_final_3 and its placed layout. The floorplan check accepts a utilization within
 two points of 72%. The top's figures are estimates on placed or clock-tree layouts without routed
-wires, and its timing at the SRAM pins rests on the typical-only Liberty. After the clock tree
-the top misses mainly on the recovery paths of ``rst_n``, whose input delay and crossing into
-``tck`` the constraints do not yet bound as intended (-215 ps), and on RTL paths from ``rst_n``
-through the test-mode reset bypass, from ``sc_ready`` and from ``tm_req_ready`` (up to -90 ps).
-Top first layout, section Timing, lists them.
+wires, and its timing at the SRAM pins rests on the typical-only Liberty. The first clock tree run
+(top_cts_4, -215 ps) missed on the recovery paths of ``rst_n`` and on RTL paths from ``rst_n``
+through the test-mode reset bypass, from ``sc_ready`` and from ``tm_req_ready``. The constraints
+now time ``rst_n`` from the clock's source edge, and the RTL registers those inputs and makes the
+bypass one fixed cell, so top_route_6 meets after the clock tree. Its IR figure rests on a tile
+power of 74 mW from a flat activity of 0.25, where the tile's sign-off workload gives 20.5 mW.
 
 Status
 ------
@@ -782,12 +783,13 @@ tile layout, extraction and views                  done (tile_final_3, and the r
                                                    sign-off)
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
-top synthesis, floorplan, placement, chains and    done (top_place_4, top_cts_4)
+top synthesis, floorplan, placement, chains and    done (top_route_6: setup +1.0 ps and hold
+                                                   +6.1 ps after the clock tree)
 clock tree
 top early sign-off                                 passes on the placed layout
 top static IR drop                                 run on the placed layout, see Budgets
 top equivalence and scan shift simulation          pass on the clock-tree netlist, 16 chains
-top global routing                                 overflows (top_route_4)
+top global routing                                 overflows by 49,008 (top_route_6)
 top detailed routing, extraction and views         not run
 top sign-off                                       not run
 flat timing across both levels                     not run

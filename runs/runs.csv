@@ -15,3 +15,11 @@ top_place_1,worktree (top RTL in progress; flow SDC without the scan_en bound),p
 top_place_4,worktree (top RTL in progress; flow SDC with the scan_en bound),place,-28.2,-311.6,-8.3,,,14080.9,97235
 top_cts_4,worktree (as top_place_4),cts,-214.9,-3990.3,6.1,,,14377.8,100606
 top_route_4,worktree (as top_place_4),route (stopped at global route),,,,260498,,14377.8,100606
+top_place_5,6120688 (save read chain; rst_n from the source edge),place,-22.3,-105.8,-9.0,,,14538.8,99227
+top_cts_5,6120688 (as top_place_5),cts,-2.6,-3.8,6.3,,,14550.1,101071
+top_route_5,6120688 (as top_place_5),route (stopped at global route),,,,202203,,14550.1,101071
+top_place_6,worktree (spine 91.8 um; M5 2.16 and M6 5.4 um straps in the top),place,-15.5,-28.7,-8.4,,,14551.2,100579
+top_cts_6,worktree (as top_place_6),cts,1.0,0,6.1,,,14761.8,102484
+top_route_6,worktree (as top_place_6),route (stopped at global route),,,,49008,,14761.8,102484
+top_trial_pins_m7,worktree (top_route_6 with north and south pins on M7 alone; taken back),route (stopped at global route),-0.7,-2.4,6.0,52256,,14821.1,102976
+top_trial_strips,worktree (top_route_6 with soft blockages over the port strips and routability-driven placement; taken back),route (stopped at global route),-64.1,-4835.6,-90.5,52800,,15176.1,104973

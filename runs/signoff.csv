@@ -3,7 +3,7 @@ zcull_tile,bench_accepted_partial_pct,100
 zcull_tile,bench_accepted_pct,100
 zcull_tile,bench_accepted_sparse_pct,100
 zcull_tile,bench_culled_pct,100
-zcull_tile,bench_cycles,6582
+zcull_tile,bench_cycles,7604
 zcull_tile,bench_pair_hazard_stalls,6
 zcull_tile,bench_pair_quad_spacing,7
 zcull_tile,bench_stall_free_spacing,7

@@ -95,5 +95,5 @@ reason = "the slave ignores the protection bits and the byte offset of each addr
 # [power] sources of zcull, written by flow/zcull/floorplan.tcl from the floorplan:
 # bumps on a 50.0 um pitch, VDD and VSS alternating, each fed at points on the
 # M9 straps of its net under its 25.0 um pad
-sources.VDD = [["M9", 1.440, 14.247], ["M9", 1.440, 22.580], ["M9", 1.440, 30.913], ["M9", 8.640, 14.247], ["M9", 8.640, 22.580], ["M9", 8.640, 30.913], ["M9", 17.040, 14.247], ["M9", 17.040, 22.580], ["M9", 17.040, 30.913], ["M9", 101.040, 14.247], ["M9", 101.040, 22.580], ["M9", 101.040, 30.913], ["M9", 109.440, 14.247], ["M9", 109.440, 22.580], ["M9", 109.440, 30.913], ["M9", 117.840, 14.247], ["M9", 117.840, 22.580], ["M9", 117.840, 30.913], ["M9", 200.640, 14.247], ["M9", 200.640, 22.580], ["M9", 200.640, 30.913], ["M9", 209.040, 14.247], ["M9", 209.040, 22.580], ["M9", 209.040, 30.913], ["M9", 217.440, 14.247], ["M9", 217.440, 22.580], ["M9", 217.440, 30.913], ["M9", 300.240, 14.247], ["M9", 300.240, 22.580], ["M9", 300.240, 30.913], ["M9", 308.640, 14.247], ["M9", 308.640, 22.580], ["M9", 308.640, 30.913], ["M9", 317.040, 14.247], ["M9", 317.040, 22.580], ["M9", 317.040, 30.913], ["M9", 50.640, 64.247], ["M9", 50.640, 72.580], ["M9", 50.640, 80.913], ["M9", 59.040, 64.247], ["M9", 59.040, 72.580], ["M9", 59.040, 80.913], ["M9", 67.440, 64.247], ["M9", 67.440, 72.580], ["M9", 67.440, 80.913], ["M9", 150.240, 64.247], ["M9", 150.240, 72.580], ["M9", 150.240, 80.913], ["M9", 158.640, 64.247], ["M9", 158.640, 72.580], ["M9", 158.640, 80.913], ["M9", 167.040, 64.247], ["M9", 167.040, 72.580], ["M9", 167.040, 80.913], ["M9", 251.040, 64.247], ["M9", 251.040, 72.580], ["M9", 251.040, 80.913], ["M9", 259.440, 64.247], ["M9", 259.440, 72.580], ["M9", 259.440, 80.913], ["M9", 267.840, 64.247], ["M9", 267.840, 72.580], ["M9", 267.840, 80.913], ["M9", 350.640, 64.247], ["M9", 350.640, 72.580], ["M9", 350.640, 80.913], ["M9", 359.040, 64.247], ["M9", 359.040, 72.580], ["M9", 359.040, 80.913], ["M9", 367.440, 64.247], ["M9", 367.440, 72.580], ["M9", 367.440, 80.913], ["M9", 1.440, 114.247], ["M9", 1.440, 122.580], ["M9", 1.440, 130.913], ["M9", 8.640, 114.247], ["M9", 8.640, 122.580], ["M9", 8.640, 130.913], ["M9", 17.040, 114.247], ["M9", 17.040, 122.580], ["M9", 17.040, 130.913], ["M9", 101.040, 114.247], ["M9", 101.040, 122.580], ["M9", 101.040, 130.913], ["M9", 109.440, 114.247], ["M9", 109.440, 122.580], ["M9", 109.440, 130.913], ["M9", 117.840, 114.247], ["M9", 117.840, 122.580], ["M9", 117.840, 130.913], ["M9", 200.640, 114.247], ["M9", 200.640, 122.580], ["M9", 200.640, 130.913], ["M9", 209.040, 114.247], ["M9", 209.040, 122.580], ["M9", 209.040, 130.913], ["M9", 217.440, 114.247], ["M9", 217.440, 122.580], ["M9", 217.440, 130.913], ["M9", 300.240, 114.247], ["M9", 300.240, 122.580], ["M9", 300.240, 130.913], ["M9", 308.640, 114.247], ["M9", 308.640, 122.580], ["M9", 308.640, 130.913], ["M9", 317.040, 114.247], ["M9", 317.040, 122.580], ["M9", 317.040, 130.913], ["M9", 50.640, 164.247], ["M9", 50.640, 172.580], ["M9", 50.640, 180.913], ["M9", 59.040, 164.247], ["M9", 59.040, 172.580], ["M9", 59.040, 180.913], ["M9", 67.440, 164.247], ["M9", 67.440, 172.580], ["M9", 67.440, 180.913], ["M9", 150.240, 164.247], ["M9", 150.240, 172.580], ["M9", 150.240, 180.913], ["M9", 158.640, 164.247], ["M9", 158.640, 172.580], ["M9", 158.640, 180.913], ["M9", 167.040, 164.247], ["M9", 167.040, 172.580], ["M9", 167.040, 180.913], ["M9", 251.040, 164.247], ["M9", 251.040, 172.580], ["M9", 251.040, 180.913], ["M9", 259.440, 164.247], ["M9", 259.440, 172.580], ["M9", 259.440, 180.913], ["M9", 267.840, 164.247], ["M9", 267.840, 172.580], ["M9", 267.840, 180.913], ["M9", 350.640, 164.247], ["M9", 350.640, 172.580], ["M9", 350.640, 180.913], ["M9", 359.040, 164.247], ["M9", 359.040, 172.580], ["M9", 359.040, 180.913], ["M9", 367.440, 164.247], ["M9", 367.440, 172.580], ["M9", 367.440, 180.913], ["M9", 1.440, 214.247], ["M9", 1.440, 222.580], ["M9", 1.440, 230.913], ["M9", 8.640, 214.247], ["M9", 8.640, 222.580], ["M9", 8.640, 230.913], ["M9", 17.040, 214.247], ["M9", 17.040, 222.580], ["M9", 17.040, 230.913], ["M9", 101.040, 214.247], ["M9", 101.040, 222.580], ["M9", 101.040, 230.913], ["M9", 109.440, 214.247], ["M9", 109.440, 222.580], ["M9", 109.440, 230.913], ["M9", 117.840, 214.247], ["M9", 117.840, 222.580], ["M9", 117.840, 230.913], ["M9", 200.640, 214.247], ["M9", 200.640, 222.580], ["M9", 200.640, 230.913], ["M9", 209.040, 214.247], ["M9", 209.040, 222.580], ["M9", 209.040, 230.913], ["M9", 217.440, 214.247], ["M9", 217.440, 222.580], ["M9", 217.440, 230.913], ["M9", 300.240, 214.247], ["M9", 300.240, 222.580], ["M9", 300.240, 230.913], ["M9", 308.640, 214.247], ["M9", 308.640, 222.580], ["M9", 308.640, 230.913], ["M9", 317.040, 214.247], ["M9", 317.040, 222.580], ["M9", 317.040, 230.913]]
-sources.VSS = [["M9", 51.240, 14.247], ["M9", 51.240, 22.580], ["M9", 51.240, 30.913], ["M9", 58.440, 14.247], ["M9", 58.440, 22.580], ["M9", 58.440, 30.913], ["M9", 66.840, 14.247], ["M9", 66.840, 22.580], ["M9", 66.840, 30.913], ["M9", 150.840, 14.247], ["M9", 150.840, 22.580], ["M9", 150.840, 30.913], ["M9", 159.240, 14.247], ["M9", 159.240, 22.580], ["M9", 159.240, 30.913], ["M9", 167.640, 14.247], ["M9", 167.640, 22.580], ["M9", 167.640, 30.913], ["M9", 250.440, 14.247], ["M9", 250.440, 22.580], ["M9", 250.440, 30.913], ["M9", 258.840, 14.247], ["M9", 258.840, 22.580], ["M9", 258.840, 30.913], ["M9", 267.240, 14.247], ["M9", 267.240, 22.580], ["M9", 267.240, 30.913], ["M9", 351.240, 14.247], ["M9", 351.240, 22.580], ["M9", 351.240, 30.913], ["M9", 358.440, 14.247], ["M9", 358.440, 22.580], ["M9", 358.440, 30.913], ["M9", 366.840, 14.247], ["M9", 366.840, 22.580], ["M9", 366.840, 30.913], ["M9", 0.840, 64.247], ["M9", 0.840, 72.580], ["M9", 0.840, 80.913], ["M9", 9.240, 64.247], ["M9", 9.240, 72.580], ["M9", 9.240, 80.913], ["M9", 17.640, 64.247], ["M9", 17.640, 72.580], ["M9", 17.640, 80.913], ["M9", 100.440, 64.247], ["M9", 100.440, 72.580], ["M9", 100.440, 80.913], ["M9", 108.840, 64.247], ["M9", 108.840, 72.580], ["M9", 108.840, 80.913], ["M9", 117.240, 64.247], ["M9", 117.240, 72.580], ["M9", 117.240, 80.913], ["M9", 201.240, 64.247], ["M9", 201.240, 72.580], ["M9", 201.240, 80.913], ["M9", 208.440, 64.247], ["M9", 208.440, 72.580], ["M9", 208.440, 80.913], ["M9", 216.840, 64.247], ["M9", 216.840, 72.580], ["M9", 216.840, 80.913], ["M9", 300.840, 64.247], ["M9", 300.840, 72.580], ["M9", 300.840, 80.913], ["M9", 309.240, 64.247], ["M9", 309.240, 72.580], ["M9", 309.240, 80.913], ["M9", 317.640, 64.247], ["M9", 317.640, 72.580], ["M9", 317.640, 80.913], ["M9", 51.240, 114.247], ["M9", 51.240, 122.580], ["M9", 51.240, 130.913], ["M9", 58.440, 114.247], ["M9", 58.440, 122.580], ["M9", 58.440, 130.913], ["M9", 66.840, 114.247], ["M9", 66.840, 122.580], ["M9", 66.840, 130.913], ["M9", 150.840, 114.247], ["M9", 150.840, 122.580], ["M9", 150.840, 130.913], ["M9", 159.240, 114.247], ["M9", 159.240, 122.580], ["M9", 159.240, 130.913], ["M9", 167.640, 114.247], ["M9", 167.640, 122.580], ["M9", 167.640, 130.913], ["M9", 250.440, 114.247], ["M9", 250.440, 122.580], ["M9", 250.440, 130.913], ["M9", 258.840, 114.247], ["M9", 258.840, 122.580], ["M9", 258.840, 130.913], ["M9", 267.240, 114.247], ["M9", 267.240, 122.580], ["M9", 267.240, 130.913], ["M9", 351.240, 114.247], ["M9", 351.240, 122.580], ["M9", 351.240, 130.913], ["M9", 358.440, 114.247], ["M9", 358.440, 122.580], ["M9", 358.440, 130.913], ["M9", 366.840, 114.247], ["M9", 366.840, 122.580], ["M9", 366.840, 130.913], ["M9", 0.840, 164.247], ["M9", 0.840, 172.580], ["M9", 0.840, 180.913], ["M9", 9.240, 164.247], ["M9", 9.240, 172.580], ["M9", 9.240, 180.913], ["M9", 17.640, 164.247], ["M9", 17.640, 172.580], ["M9", 17.640, 180.913], ["M9", 100.440, 164.247], ["M9", 100.440, 172.580], ["M9", 100.440, 180.913], ["M9", 108.840, 164.247], ["M9", 108.840, 172.580], ["M9", 108.840, 180.913], ["M9", 117.240, 164.247], ["M9", 117.240, 172.580], ["M9", 117.240, 180.913], ["M9", 201.240, 164.247], ["M9", 201.240, 172.580], ["M9", 201.240, 180.913], ["M9", 208.440, 164.247], ["M9", 208.440, 172.580], ["M9", 208.440, 180.913], ["M9", 216.840, 164.247], ["M9", 216.840, 172.580], ["M9", 216.840, 180.913], ["M9", 300.840, 164.247], ["M9", 300.840, 172.580], ["M9", 300.840, 180.913], ["M9", 309.240, 164.247], ["M9", 309.240, 172.580], ["M9", 309.240, 180.913], ["M9", 317.640, 164.247], ["M9", 317.640, 172.580], ["M9", 317.640, 180.913], ["M9", 51.240, 214.247], ["M9", 51.240, 222.580], ["M9", 51.240, 230.913], ["M9", 58.440, 214.247], ["M9", 58.440, 222.580], ["M9", 58.440, 230.913], ["M9", 66.840, 214.247], ["M9", 66.840, 222.580], ["M9", 66.840, 230.913], ["M9", 150.840, 214.247], ["M9", 150.840, 222.580], ["M9", 150.840, 230.913], ["M9", 159.240, 214.247], ["M9", 159.240, 222.580], ["M9", 159.240, 230.913], ["M9", 167.640, 214.247], ["M9", 167.640, 222.580], ["M9", 167.640, 230.913], ["M9", 250.440, 214.247], ["M9", 250.440, 222.580], ["M9", 250.440, 230.913], ["M9", 258.840, 214.247], ["M9", 258.840, 222.580], ["M9", 258.840, 230.913], ["M9", 267.240, 214.247], ["M9", 267.240, 222.580], ["M9", 267.240, 230.913], ["M9", 351.240, 214.247], ["M9", 351.240, 222.580], ["M9", 351.240, 230.913], ["M9", 358.440, 214.247], ["M9", 358.440, 222.580], ["M9", 358.440, 230.913], ["M9", 366.840, 214.247], ["M9", 366.840, 222.580], ["M9", 366.840, 230.913]]
+sources.VDD = [["M9", 1.440, 8.380], ["M9", 1.440, 16.713], ["M9", 8.640, 8.380], ["M9", 8.640, 16.713], ["M9", 17.040, 8.380], ["M9", 17.040, 16.713], ["M9", 101.040, 8.380], ["M9", 101.040, 16.713], ["M9", 109.440, 8.380], ["M9", 109.440, 16.713], ["M9", 117.840, 8.380], ["M9", 117.840, 16.713], ["M9", 200.640, 8.380], ["M9", 200.640, 16.713], ["M9", 209.040, 8.380], ["M9", 209.040, 16.713], ["M9", 217.440, 8.380], ["M9", 217.440, 16.713], ["M9", 300.240, 8.380], ["M9", 300.240, 16.713], ["M9", 308.640, 8.380], ["M9", 308.640, 16.713], ["M9", 317.040, 8.380], ["M9", 317.040, 16.713], ["M9", 50.640, 50.047], ["M9", 50.640, 58.380], ["M9", 50.640, 66.713], ["M9", 59.040, 50.047], ["M9", 59.040, 58.380], ["M9", 59.040, 66.713], ["M9", 67.440, 50.047], ["M9", 67.440, 58.380], ["M9", 67.440, 66.713], ["M9", 150.240, 50.047], ["M9", 150.240, 58.380], ["M9", 150.240, 66.713], ["M9", 158.640, 50.047], ["M9", 158.640, 58.380], ["M9", 158.640, 66.713], ["M9", 167.040, 50.047], ["M9", 167.040, 58.380], ["M9", 167.040, 66.713], ["M9", 251.040, 50.047], ["M9", 251.040, 58.380], ["M9", 251.040, 66.713], ["M9", 259.440, 50.047], ["M9", 259.440, 58.380], ["M9", 259.440, 66.713], ["M9", 267.840, 50.047], ["M9", 267.840, 58.380], ["M9", 267.840, 66.713], ["M9", 350.640, 50.047], ["M9", 350.640, 58.380], ["M9", 350.640, 66.713], ["M9", 359.040, 50.047], ["M9", 359.040, 58.380], ["M9", 359.040, 66.713], ["M9", 367.440, 50.047], ["M9", 367.440, 58.380], ["M9", 367.440, 66.713], ["M9", 1.440, 100.047], ["M9", 1.440, 108.380], ["M9", 1.440, 116.713], ["M9", 8.640, 100.047], ["M9", 8.640, 108.380], ["M9", 8.640, 116.713], ["M9", 17.040, 100.047], ["M9", 17.040, 108.380], ["M9", 17.040, 116.713], ["M9", 101.040, 100.047], ["M9", 101.040, 108.380], ["M9", 101.040, 116.713], ["M9", 109.440, 100.047], ["M9", 109.440, 108.380], ["M9", 109.440, 116.713], ["M9", 117.840, 100.047], ["M9", 117.840, 108.380], ["M9", 117.840, 116.713], ["M9", 200.640, 100.047], ["M9", 200.640, 108.380], ["M9", 200.640, 116.713], ["M9", 209.040, 100.047], ["M9", 209.040, 108.380], ["M9", 209.040, 116.713], ["M9", 217.440, 100.047], ["M9", 217.440, 108.380], ["M9", 217.440, 116.713], ["M9", 300.240, 100.047], ["M9", 300.240, 108.380], ["M9", 300.240, 116.713], ["M9", 308.640, 100.047], ["M9", 308.640, 108.380], ["M9", 308.640, 116.713], ["M9", 317.040, 100.047], ["M9", 317.040, 108.380], ["M9", 317.040, 116.713], ["M9", 50.640, 150.047], ["M9", 50.640, 158.380], ["M9", 50.640, 166.713], ["M9", 59.040, 150.047], ["M9", 59.040, 158.380], ["M9", 59.040, 166.713], ["M9", 67.440, 150.047], ["M9", 67.440, 158.380], ["M9", 67.440, 166.713], ["M9", 150.240, 150.047], ["M9", 150.240, 158.380], ["M9", 150.240, 166.713], ["M9", 158.640, 150.047], ["M9", 158.640, 158.380], ["M9", 158.640, 166.713], ["M9", 167.040, 150.047], ["M9", 167.040, 158.380], ["M9", 167.040, 166.713], ["M9", 251.040, 150.047], ["M9", 251.040, 158.380], ["M9", 251.040, 166.713], ["M9", 259.440, 150.047], ["M9", 259.440, 158.380], ["M9", 259.440, 166.713], ["M9", 267.840, 150.047], ["M9", 267.840, 158.380], ["M9", 267.840, 166.713], ["M9", 350.640, 150.047], ["M9", 350.640, 158.380], ["M9", 350.640, 166.713], ["M9", 359.040, 150.047], ["M9", 359.040, 158.380], ["M9", 359.040, 166.713], ["M9", 367.440, 150.047], ["M9", 367.440, 158.380], ["M9", 367.440, 166.713], ["M9", 1.440, 200.047], ["M9", 1.440, 208.380], ["M9", 1.440, 216.713], ["M9", 8.640, 200.047], ["M9", 8.640, 208.380], ["M9", 8.640, 216.713], ["M9", 17.040, 200.047], ["M9", 17.040, 208.380], ["M9", 17.040, 216.713], ["M9", 101.040, 200.047], ["M9", 101.040, 208.380], ["M9", 101.040, 216.713], ["M9", 109.440, 200.047], ["M9", 109.440, 208.380], ["M9", 109.440, 216.713], ["M9", 117.840, 200.047], ["M9", 117.840, 208.380], ["M9", 117.840, 216.713], ["M9", 200.640, 200.047], ["M9", 200.640, 208.380], ["M9", 200.640, 216.713], ["M9", 209.040, 200.047], ["M9", 209.040, 208.380], ["M9", 209.040, 216.713], ["M9", 217.440, 200.047], ["M9", 217.440, 208.380], ["M9", 217.440, 216.713], ["M9", 300.240, 200.047], ["M9", 300.240, 208.380], ["M9", 300.240, 216.713], ["M9", 308.640, 200.047], ["M9", 308.640, 208.380], ["M9", 308.640, 216.713], ["M9", 317.040, 200.047], ["M9", 317.040, 208.380], ["M9", 317.040, 216.713], ["M9", 50.640, 250.047], ["M9", 50.640, 258.380], ["M9", 59.040, 250.047], ["M9", 59.040, 258.380], ["M9", 67.440, 250.047], ["M9", 67.440, 258.380], ["M9", 150.240, 250.047], ["M9", 150.240, 258.380], ["M9", 158.640, 250.047], ["M9", 158.640, 258.380], ["M9", 167.040, 250.047], ["M9", 167.040, 258.380], ["M9", 251.040, 250.047], ["M9", 251.040, 258.380], ["M9", 259.440, 250.047], ["M9", 259.440, 258.380], ["M9", 267.840, 250.047], ["M9", 267.840, 258.380], ["M9", 350.640, 250.047], ["M9", 350.640, 258.380], ["M9", 359.040, 250.047], ["M9", 359.040, 258.380], ["M9", 367.440, 250.047], ["M9", 367.440, 258.380]]
+sources.VSS = [["M9", 51.240, 8.380], ["M9", 51.240, 16.713], ["M9", 58.440, 8.380], ["M9", 58.440, 16.713], ["M9", 66.840, 8.380], ["M9", 66.840, 16.713], ["M9", 150.840, 8.380], ["M9", 150.840, 16.713], ["M9", 159.240, 8.380], ["M9", 159.240, 16.713], ["M9", 167.640, 8.380], ["M9", 167.640, 16.713], ["M9", 250.440, 8.380], ["M9", 250.440, 16.713], ["M9", 258.840, 8.380], ["M9", 258.840, 16.713], ["M9", 267.240, 8.380], ["M9", 267.240, 16.713], ["M9", 351.240, 8.380], ["M9", 351.240, 16.713], ["M9", 358.440, 8.380], ["M9", 358.440, 16.713], ["M9", 366.840, 8.380], ["M9", 366.840, 16.713], ["M9", 0.840, 50.047], ["M9", 0.840, 58.380], ["M9", 0.840, 66.713], ["M9", 9.240, 50.047], ["M9", 9.240, 58.380], ["M9", 9.240, 66.713], ["M9", 17.640, 50.047], ["M9", 17.640, 58.380], ["M9", 17.640, 66.713], ["M9", 100.440, 50.047], ["M9", 100.440, 58.380], ["M9", 100.440, 66.713], ["M9", 108.840, 50.047], ["M9", 108.840, 58.380], ["M9", 108.840, 66.713], ["M9", 117.240, 50.047], ["M9", 117.240, 58.380], ["M9", 117.240, 66.713], ["M9", 201.240, 50.047], ["M9", 201.240, 58.380], ["M9", 201.240, 66.713], ["M9", 208.440, 50.047], ["M9", 208.440, 58.380], ["M9", 208.440, 66.713], ["M9", 216.840, 50.047], ["M9", 216.840, 58.380], ["M9", 216.840, 66.713], ["M9", 300.840, 50.047], ["M9", 300.840, 58.380], ["M9", 300.840, 66.713], ["M9", 309.240, 50.047], ["M9", 309.240, 58.380], ["M9", 309.240, 66.713], ["M9", 317.640, 50.047], ["M9", 317.640, 58.380], ["M9", 317.640, 66.713], ["M9", 51.240, 100.047], ["M9", 51.240, 108.380], ["M9", 51.240, 116.713], ["M9", 58.440, 100.047], ["M9", 58.440, 108.380], ["M9", 58.440, 116.713], ["M9", 66.840, 100.047], ["M9", 66.840, 108.380], ["M9", 66.840, 116.713], ["M9", 150.840, 100.047], ["M9", 150.840, 108.380], ["M9", 150.840, 116.713], ["M9", 159.240, 100.047], ["M9", 159.240, 108.380], ["M9", 159.240, 116.713], ["M9", 167.640, 100.047], ["M9", 167.640, 108.380], ["M9", 167.640, 116.713], ["M9", 250.440, 100.047], ["M9", 250.440, 108.380], ["M9", 250.440, 116.713], ["M9", 258.840, 100.047], ["M9", 258.840, 108.380], ["M9", 258.840, 116.713], ["M9", 267.240, 100.047], ["M9", 267.240, 108.380], ["M9", 267.240, 116.713], ["M9", 351.240, 100.047], ["M9", 351.240, 108.380], ["M9", 351.240, 116.713], ["M9", 358.440, 100.047], ["M9", 358.440, 108.380], ["M9", 358.440, 116.713], ["M9", 366.840, 100.047], ["M9", 366.840, 108.380], ["M9", 366.840, 116.713], ["M9", 0.840, 150.047], ["M9", 0.840, 158.380], ["M9", 0.840, 166.713], ["M9", 9.240, 150.047], ["M9", 9.240, 158.380], ["M9", 9.240, 166.713], ["M9", 17.640, 150.047], ["M9", 17.640, 158.380], ["M9", 17.640, 166.713], ["M9", 100.440, 150.047], ["M9", 100.440, 158.380], ["M9", 100.440, 166.713], ["M9", 108.840, 150.047], ["M9", 108.840, 158.380], ["M9", 108.840, 166.713], ["M9", 117.240, 150.047], ["M9", 117.240, 158.380], ["M9", 117.240, 166.713], ["M9", 201.240, 150.047], ["M9", 201.240, 158.380], ["M9", 201.240, 166.713], ["M9", 208.440, 150.047], ["M9", 208.440, 158.380], ["M9", 208.440, 166.713], ["M9", 216.840, 150.047], ["M9", 216.840, 158.380], ["M9", 216.840, 166.713], ["M9", 300.840, 150.047], ["M9", 300.840, 158.380], ["M9", 300.840, 166.713], ["M9", 309.240, 150.047], ["M9", 309.240, 158.380], ["M9", 309.240, 166.713], ["M9", 317.640, 150.047], ["M9", 317.640, 158.380], ["M9", 317.640, 166.713], ["M9", 51.240, 200.047], ["M9", 51.240, 208.380], ["M9", 51.240, 216.713], ["M9", 58.440, 200.047], ["M9", 58.440, 208.380], ["M9", 58.440, 216.713], ["M9", 66.840, 200.047], ["M9", 66.840, 208.380], ["M9", 66.840, 216.713], ["M9", 150.840, 200.047], ["M9", 150.840, 208.380], ["M9", 150.840, 216.713], ["M9", 159.240, 200.047], ["M9", 159.240, 208.380], ["M9", 159.240, 216.713], ["M9", 167.640, 200.047], ["M9", 167.640, 208.380], ["M9", 167.640, 216.713], ["M9", 250.440, 200.047], ["M9", 250.440, 208.380], ["M9", 250.440, 216.713], ["M9", 258.840, 200.047], ["M9", 258.840, 208.380], ["M9", 258.840, 216.713], ["M9", 267.240, 200.047], ["M9", 267.240, 208.380], ["M9", 267.240, 216.713], ["M9", 351.240, 200.047], ["M9", 351.240, 208.380], ["M9", 351.240, 216.713], ["M9", 358.440, 200.047], ["M9", 358.440, 208.380], ["M9", 358.440, 216.713], ["M9", 366.840, 200.047], ["M9", 366.840, 208.380], ["M9", 366.840, 216.713], ["M9", 0.840, 250.047], ["M9", 0.840, 258.380], ["M9", 9.240, 250.047], ["M9", 9.240, 258.380], ["M9", 17.640, 250.047], ["M9", 17.640, 258.380], ["M9", 100.440, 250.047], ["M9", 100.440, 258.380], ["M9", 108.840, 250.047], ["M9", 108.840, 258.380], ["M9", 117.240, 250.047], ["M9", 117.240, 258.380], ["M9", 201.240, 250.047], ["M9", 201.240, 258.380], ["M9", 208.440, 250.047], ["M9", 208.440, 258.380], ["M9", 216.840, 250.047], ["M9", 216.840, 258.380], ["M9", 300.840, 250.047], ["M9", 300.840, 258.380], ["M9", 309.240, 250.047], ["M9", 309.240, 258.380], ["M9", 317.640, 250.047], ["M9", 317.640, 258.380]]

@@ -46,16 +46,17 @@ foreach net [$db_block getNets] {
 }
 global_connect
 
-# Power grid. The standard-cell rows have M1 and M2 rails, M5 straps across them at the tile's
-# own pitch and M6 straps over those. M7 straps cross the tiles, whose supply pins are M6
+# Power grid. The standard-cell rows have M1 and M2 rails, M5 straps across them at twice the
+# tile's pitch and M6 straps every 5.4 um over those: at the tile's own pitches they took the
+# spine's horizontal tracks that its routes need (run top_route_6). M7 straps cross the tiles, whose supply pins are M6
 # straps, and the spine alike. M8 and M9 form a dense mesh under the bumps and carry nothing
 # else: straps of 0.48 um need only 0.12 um of spacing, where straps of 1 um or more would need
 # 1 um, so each net fills 40% of each layer. The pitches were set by the drop on the placed top.
 define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.12 -pitch 1.2 -offset 0.3
 add_pdn_stripe -grid top -layer M9 -width 0.48 -spacing 0.12 -pitch 1.2 -offset 0.3

@@ -8,7 +8,7 @@ set tile_channel   7.776
 set west_margin    5.184
 set east_column    16.416
 set port_strip     5.94
-set spine_height   70.2
+set spine_height   91.8
 set core_margin    {0.54 0.54 0.54 0.54}
 set die_size [list \
   [expr {$west_margin + 4 * [lindex $tile_size 0] + 3 * $tile_channel + $east_column}] \

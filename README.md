@@ -9,52 +9,55 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull_tile.png" width="240" alt="routed zcull_tile">
 
-The routed tile, 80.8 x 81.5 um (the top's layout is not routed yet).
+The routed tile, 80.8 x 81.5 um. The top (368 x 267 um) is not routed yet.
 
 ## Status
 
-The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS,
-commit 47175e0 rebuilt from a clean clone). The top `zcull` is placed and has its clock tree,
-but its global routes overflow across the SRAM spine, so it has no routed layout, GDS, views or
-sign-off run yet; the RTL change that narrows the spine's crossings is in progress. Every open
-item stands in `signoff/pending` and in the table below.
+The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
+the files of commit 0974c36; its RTL is unchanged since commit 1570e1c). The top `zcull` is placed and meets
+setup and hold after its clock tree, but its global routes still overflow, so it has no routed
+layout, GDS, views or sign-off run. Every open item stands in `signoff/pending` and below.
 
 What is closed:
 
 - the specification, interface and review table (`doc/`), and the Murphi models of the record
   path, which pass and whose ten counterexamples are directed cases of the testbench;
-- the RTL at full size (L = 16) and the self-checking testbench: all twelve runs pass on the RTL,
-  throughput 99.9%;
-- the tile: synthesis to GDS and views, setup and hold closed in func, shift and capture at the
-  slow and fast corners, equivalence, gate-level simulation, coverage, mutants, DRC, LVS and IR;
-- the top's floorplan, bump-fed power grid, 16 chains balanced to one flop, placement within 5%
-  of the period, and its equivalence with the RTL at the clock-tree stage.
+- the RTL at full size (L = 16) and the self-checking testbench: all twelve runs pass,
+  throughput 99.9%; coverage and mutants pass at both levels;
+- the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
+  and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
+- the top's floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree,
+  equivalence with the RTL and scan shift through all 16 chains at the clock-tree stage, and the
+  X check after reset.
 
-What is open: the top's routing and everything after it (detailed route, GDS, extraction, views,
-the top's sign-off in its four modes, flat timing across the levels, BIST and scan shift on the
-routed netlist), the top's timing after the clock tree, and the top's IR drop against the
-sign-off's own resistances.
+What is open, each with its figure in `signoff/pending`: the top's routing (overflow 49,008
+tracks after four attempts, mostly in the channels between the north tiles, see
+`runs/top_spine_routing.rst`), and everything that needs a routed top: its sign-off in the four
+modes, flat timing across the levels, BIST on the routed netlist, the hand-off views of the top,
+and its IR drop by the sign-off's own check (the router's estimate is 2.10% against the 2.0% share
+at a pessimistic tile power). The plan's cell estimates were not met in either direction: the
+tile has 22,889 cells against 36,000, the top about 66,000 against 30,000.
 
 ## Targets and results
 
-Figures are from commit 47175e0 (tile sign-off run in a clean clone) and from runs
-`top_place_4` and `top_cts_4` for the top (`runs/runs.csv`). Top figures are estimates on
-unrouted layouts, and those that rest on the SRAM's typical-only Liberty are estimates too.
+Tile figures are from that sign-off run; top figures from run `top_route_6` in
+`runs/runs.csv` (placement and clock tree, estimates without routed wires; those that rest on
+the SRAM's typical-only Liberty are estimates too).
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | -28 ps placed, -215 ps after the clock tree (open) |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +6 ps after the clock tree |
-| SLVT share | at most 25% | 7.0% | 10.0% after the clock tree |
-| hold buffers | under 7% of cell area | 1.1% | 1.75% after the clock tree |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off, workload) | 1.68% VDD, 1.97% VSS at a pessimistic tile power (router's estimate, open) |
-| scan chains | 16, within 2% | 2 of 3,290 | 4,502 to 4,503 flops, shift simulation passes on the clock-tree netlist |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +1.0 ps after the clock tree; not routed |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +6.1 ps after the clock tree |
+| SLVT share | at most 25% | 7.0% | 6.4% |
+| hold buffers | under 7% of cell area | 1.1% | 1.56% |
+| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | 2.10% VDD, 1.90% VSS at 74 mW a tile (open) |
+| scan chains | 16, within 2% | 2 of 3,290 | 4,538 to 4,539 flops; shift passes at the clock-tree stage |
 | BIST | passes on the routed netlist | | passes in RTL simulation; routed netlist open |
 | throughput | 99% or more | | 99.9% (workload run) |
 | record loop | at most 10 cycles | | 8 cycles |
 | tile utilization | 72% | 73.6% routed | |
 | channels between tiles | at most 8 um | | 7.776 um |
-| cells (plan) | 36,000 tile, 30,000 top | 22,889 synthesized | about 64,600 synthesized |
+| global routing | no overflow | 0 | 49,008 (open) |
 
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
@@ -73,6 +76,8 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make place BLOCK=zcull` | the top from synthesis to placement (needs the tile's views) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
 | `make model` | the Murphi models of the record path (outside CI) |
+| `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
+| `make picture BLOCK=...` | the layout picture above |
 
 Stages are `synth floorplan scan place cts route final views`; each saves a database under
 `build/BLOCK/STAGE/` and reruns only when the content of its inputs changes. `build/` may be a
@@ -85,6 +90,7 @@ link to a cache folder.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `lib/` (SRAM, clock gate, synchronizer and fixed buffer wrappers) |
 | `models/` | the simulation model of the 64x64 register file macro |
 | `tb/` | the self-checking testbench and reference model |
+| `tests/` | the X check and scan shift benches |
 | `model/` | Murphi models of the record path |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
