@@ -209,9 +209,8 @@ bench:
 	@mkdir -p build/bench
 	$(call simulate,$(BENCH_FILES),$(CELL_MODELS),zcull_tb,$(SEED),$(BENCH_ARGS)) 2>&1 | tee build/bench/bench.log
 
-# Continuous integration: each level as far as its flow goes, with its checks. The tile
-# goes to its views, which the top's synthesis reads; the top goes to its clock tree and the
-# drop on its placed grid until its global routes fit.
+# Continuous integration: each level through detailed routing, with its checks. The tile
+# also goes to its views, which the top's synthesis reads.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

@@ -577,13 +577,14 @@ which fills 40% of each layer with each net. The bumps form an 8 x 5 array centr
 on a 50 um pitch with VDD and VSS alternating, and each has a 25 um pad. The sign-off feeds each
 net only at its own bumps, at nine points on the three M9 straps under each pad.
 
-The top does not route yet. In top_route_4 global routing overflowed by 260,498 tracks, nearly
+In top_route_4 global routing overflowed by 260,498 tracks, nearly
 all of them east to west in the spine, because 2,280 nets crossed its middle (x = 184 um) where
 only about 1,250 tracks pass the SRAM rows. Save reads now return on one chain along the spine
 and the counters sit at the east end (Design review, row L1), the spine was raised from 70.2 to
 91.8 um and the top's M5 and M6 straps were thinned out. The overflow fell to 49,008 tracks
-(top_route_6), now mostly vertical in the channels between the north tiles, whose cause is not
-yet found. Top spine routing, in the run records, gives each attempt.
+(top_route_6), then mostly vertical in the channels between the tiles, where the placer had put
+cells. The channels' rows are therefore removed, and the top routes in detail with no router
+violation (top_route_8). Top spine routing, in the run records, gives each attempt.
 
 Budgets
 -------
@@ -789,8 +790,9 @@ clock tree
 top early sign-off                                 passes on the placed layout
 top static IR drop                                 run on the placed layout, see Budgets
 top equivalence and scan shift simulation          pass on the clock-tree netlist, 16 chains
-top global routing                                 overflows by 49,008 (top_route_6)
-top detailed routing, extraction and views         not run
+top detailed routing                               no violation (top_route_8); setup -217 ps and
+                                                   hold -62 ps on global-route parasitics
+top final stage, extraction and views              not run
 top sign-off                                       not run
 flat timing across both levels                     not run
 BIST and the testbench on the routed netlist       not run

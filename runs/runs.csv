@@ -23,3 +23,7 @@ top_cts_6,worktree (as top_place_6),cts,1.0,0,6.1,,,14761.8,102484
 top_route_6,worktree (as top_place_6),route (stopped at global route),,,,49008,,14761.8,102484
 top_trial_pins_m7,worktree (top_route_6 with north and south pins on M7 alone; taken back),route (stopped at global route),-0.7,-2.4,6.0,52256,,14821.1,102976
 top_trial_strips,worktree (top_route_6 with soft blockages over the port strips and routability-driven placement; taken back),route (stopped at global route),-64.1,-4835.6,-90.5,52800,,15176.1,104973
+top_trial_channels_soft,worktree (top_route_6 with soft blockages over the channels between tiles; replaced),route (stopped at global route),-0.5,-0.5,6.1,41349,,14756.2,102543
+top_place_8,worktree (top_route_6 with the channels' rows and end cells removed),place,-22.9,-64.7,-7.8,,,15199.6,105160
+top_cts_8,worktree (as top_place_8),cts,0.2,0,6.0,,,15385.4,106568
+top_route_8,worktree (as top_place_8),route,-217.4,-19627.1,-61.7,15383,0,15818.4,109871

@@ -20,9 +20,10 @@ step make BLOCK=zcull_tile route views check early
 step python3 scripts/check_stage.py zcull_tile route
 step make BLOCK=zcull_tile equiv scan-sim
 
-# top: as far as its flow goes, which is the clock tree until its global routes fit
-step make BLOCK=zcull cts ir check early
+# top: through detailed routing
+step make BLOCK=zcull route ir check early
 step python3 scripts/check_stage.py zcull cts
+step python3 scripts/check_stage.py zcull route
 step make BLOCK=zcull equiv
 
 # own checks and the sign-off's function groups

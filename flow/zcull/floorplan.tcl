@@ -165,6 +165,50 @@ place_edge_pins east [ports_matching axi_clk_en s_axi_*] $pin_layers_horizontal 
 place_edge_pins west [ports_matching scan_in* scan_en tck tms tdi trst_n tdo clk rst_n scan_out*] \
   $pin_layers_horizontal [expr {$spine_low + 10.0}] [expr {$spine_high - 10.0}]
 
+# Channels between the tiles, and the west margin beside them, hold no cells: the placer
+# filled their rows with the record paths' logic, whose nets then overflowed the channels' few
+# vertical tracks (run top_route_6), and soft blockages still left 770 nets there. Their row
+# pieces and the end and tap cells on them are taken out, so the routes pass over the tiles.
+set channel_boxes {}
+foreach row_y [list $south_tile_y $north_tile_y] {
+  set low [expr {round($row_y * $dbu)}]
+  set high [expr {round(($row_y + $tile_height) * $dbu)}]
+  set left [$core xMin]
+  for {set column 0} {$column < 4} {incr column} {
+    set right [expr {round($tile_x($column) * $dbu)}]
+    if {$right > $left} {
+      lappend channel_boxes [list $left $low $right $high]
+    }
+    set left [expr {round(($tile_x($column) + $tile_width) * $dbu)}]
+  }
+}
+proc inside_channel {box_object} {
+  global channel_boxes
+  foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$box_object xMin] >= $x1 && [$box_object xMax] <= $x2 &&
+        [$box_object yMin] >= $y1 && [$box_object yMax] <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_cells 0
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" && [inside_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+set removed_rows 0
+foreach row [$db_block getRows] {
+  if {[inside_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: $removed_rows row pieces and $removed_cells end and tap cells taken out of the channels"
+
 if {[llength [unplaced_ports]]} {
   error "ports left without a pin: [lrange [unplaced_ports] 0 9]"
 }

@@ -9,14 +9,14 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull_tile.png" width="240" alt="routed zcull_tile">
 
-The routed tile, 80.8 x 81.5 um. The top (368 x 267 um) is not routed yet.
+The routed tile, 80.8 x 81.5 um. The top is 368 x 267 um.
 
 ## Status
 
 The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
-the files of commit 0974c36; its RTL is unchanged since commit 1570e1c). The top `zcull` is placed and meets
-setup and hold after its clock tree, but its global routes still overflow, so it has no routed
-layout, GDS, views or sign-off run. Every open item stands in `signoff/pending` and below.
+the files of commit 0974c36; its RTL is unchanged since commit 1570e1c). The top `zcull` is routed with no router
+violation, but misses setup by 217 ps and hold by 62 ps on its rasterizer input paths, and has
+no final stage, GDS, views or sign-off run yet. Every open item stands in `signoff/pending` and below.
 
 What is closed:
 
@@ -26,38 +26,37 @@ What is closed:
   throughput 99.9%; coverage and mutants pass at both levels;
 - the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
   and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
-- the top's floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree,
-  equivalence with the RTL and scan shift through all 16 chains at the clock-tree stage, and the
-  X check after reset.
+- the top's floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree
+  (setup and hold met) and detailed routing with no violation, its equivalence with the RTL, and
+  the X check after reset.
 
-What is open, each with its figure in `signoff/pending`: the top's routing (overflow 49,008
-tracks after four attempts, mostly in the channels between the north tiles, see
-`runs/top_spine_routing.rst`), and everything that needs a routed top: its sign-off in the four
-modes, flat timing across the levels, BIST on the routed netlist, the hand-off views of the top,
-and its IR drop by the sign-off's own check (the router's estimate is 2.10% against the 2.0% share
-at a pessimistic tile power). The plan's cell estimates were not met in either direction: the
+What is open, each with its figure in `signoff/pending`: the routed top's timing (the ECO stage
+is not written), its final stage, GDS, views and sign-off in the four modes, flat timing across
+the levels, BIST on the routed netlist, and its IR drop (the router's estimate is 2.36% on VDD
+against the 2.0% share at a pessimistic tile power). `runs/top_spine_routing.rst` records how
+the top came to route. The plan's cell estimates were not met in either direction: the
 tile has 22,889 cells against 36,000, the top about 66,000 against 30,000.
 
 ## Targets and results
 
-Tile figures are from that sign-off run; top figures from run `top_route_6` in
-`runs/runs.csv` (placement and clock tree, estimates without routed wires; those that rest on
+Tile figures are from that sign-off run; top figures from run `top_route_8` in
+`runs/runs.csv` (estimates on global-route parasitics; those that rest on
 the SRAM's typical-only Liberty are estimates too).
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +1.0 ps after the clock tree; not routed |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +6.1 ps after the clock tree |
-| SLVT share | at most 25% | 7.0% | 6.4% |
-| hold buffers | under 7% of cell area | 1.1% | 1.56% |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | 2.10% VDD, 1.90% VSS at 74 mW a tile (open) |
-| scan chains | 16, within 2% | 2 of 3,290 | 4,538 to 4,539 flops; shift passes at the clock-tree stage |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.2 ps after the clock tree, -217 ps routed (open) |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +6.0 ps after the clock tree, -62 ps routed (open) |
+| SLVT share | at most 25% | 7.0% | 11.3% routed |
+| hold buffers | under 7% of cell area | 1.1% | 3.6% routed |
+| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | 2.36% VDD, 1.97% VSS at 74 mW a tile (open) |
+| scan chains | 16, within 2% | 2 of 3,290 | 4,538 to 4,539 flops; shift passes at the clock-tree stage of top_route_6 |
 | BIST | passes on the routed netlist | | passes in RTL simulation; routed netlist open |
 | throughput | 99% or more | | 99.9% (workload run) |
 | record loop | at most 10 cycles | | 8 cycles |
 | tile utilization | 72% | 73.6% routed | |
 | channels between tiles | at most 8 um | | 7.776 um |
-| global routing | no overflow | 0 | 49,008 (open) |
+| detailed routing | no violation | 0 | 0 |
 
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
