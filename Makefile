@@ -230,9 +230,10 @@ signoff:
 	$(MAKE) BLOCK=zcull equiv scan-sim
 	$(MAKE) xprop
 
-# The layout picture of the README, drawn from a level's final DEF.
+# The layout pictures of the README, drawn from a level's final DEF, or another stage's.
+PICTURE_STAGE ?= final
 .PHONY: picture
-picture: $(B)/final/$(BLOCK).def
+picture: $(B)/$(PICTURE_STAGE)/$(BLOCK).def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	PICTURE_DEF=$< PICTURE_OUT=$(CURDIR)/doc/images/$(BLOCK).png PICTURE_WIDTH=480 \
 	openroad -no_init -exit scripts/layout_picture.tcl

@@ -7,9 +7,10 @@ cull tiles (`zcull_tile`, one per shader core) and a top (`zcull`) with 32 recor
 record paths, save/restore to tile memory, March C- BIST, an IEEE 1149.1 TAP and AXI4-Lite
 registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
-<img src="doc/images/zcull_tile.png" width="240" alt="routed zcull_tile">
+<img src="doc/images/zcull.png" width="360" alt="routed zcull"> <img src="doc/images/zcull_tile.png" width="180" alt="routed zcull_tile">
 
-The routed tile, 80.8 x 81.5 um. The top is 368 x 267 um.
+The routed top (368 x 267 um, run `top_route_8`: eight tiles around the SRAM spine) and the
+routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
 
@@ -76,7 +77,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
-| `make picture BLOCK=...` | the layout picture above |
+| `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
 Stages are `synth floorplan scan place cts route final views`; each saves a database under
 `build/BLOCK/STAGE/` and reruns only when the content of its inputs changes. `build/` may be a
