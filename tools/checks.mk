@@ -147,3 +147,30 @@ scan-sim:
 	grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "scan-sim: FAIL (log in $(SCAN_DIR))"; exit 1; fi; \
 	echo "scan-sim: PASS"
+
+# BIST of the routed top, started through the TAP and read through the TAP and AXI4-Lite, with
+# the kit's cell models. BIST_ARGS=+fault=13 sticks a bit of u_rec_3_1, and the run must then
+# fail with that macro's fail bit alone.
+BIST_DIR = $(CHECKS)/bist_sim
+BIST_NETLIST = build/zcull/final/zcull.v
+BIST_TILE_NETLIST = build/zcull_tile/final/zcull_tile.v
+BIST_ARGS =
+
+.PHONY: bist-sim
+bist-sim:
+	@for file in $(BIST_NETLIST) $(BIST_TILE_NETLIST); do \
+	  test -f $$file || { echo "bist-sim: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(BIST_DIR)
+	@mkdir -p $(BIST_DIR)
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BIST_NETLIST) > $(BIST_DIR)/zcull.v
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BIST_TILE_NETLIST) > $(BIST_DIR)/zcull_tile.v
+	@echo "bist-sim: $(BIST_NETLIST) with $(BIST_TILE_NETLIST) $(BIST_ARGS)"
+	@status=0; \
+	$(SIM_EXE) sim $(BIST_DIR)/zcull.v $(BIST_DIR)/zcull_tile.v models/fakeregfile_64x64.sv \
+	  tests/bist/zcull_bist_tb.sv $(addprefix -v ,$(SCAN_CELLS)) -nospecify --top zcull_bist_tb \
+	  --seed 1 $(SIM_THREADS) $(BIST_ARGS) > $(BIST_DIR)/sim.log 2>&1 || status=1; \
+	grep -E '^(tap|axi|fault|expecting|error|ERROR|FATAL|BIST)' $(BIST_DIR)/sim.log || tail -n 20 $(BIST_DIR)/sim.log; \
+	grep -q '^BIST PASS' $(BIST_DIR)/sim.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "bist-sim: FAIL (log in $(BIST_DIR))"; exit 1; fi; \
+	echo "bist-sim: PASS"
