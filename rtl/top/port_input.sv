@@ -15,37 +15,43 @@ module port_input #(
   output logic             skid_valid
 );
 
-  logic             skid_next;
-  logic             head_load;
-  logic [WIDTH-1:0] skid_data;
+  logic [1:0]            slot_valid;
+  logic [1:0][WIDTH-1:0] slot_data;
+  logic                  read_slot;
+  logic                  write_slot;
+  logic                  skid_next;
 
-  assign take      = in_valid && in_ready;
-  assign head_load = pop || !head_valid;
-  assign skid_next = !pop && (skid_valid || (take && head_valid));
+  assign take       = in_valid && in_ready;
+  assign head_valid = slot_valid[read_slot];
+  assign head_data  = slot_data[read_slot];
+  assign skid_valid = &slot_valid;
+  assign skid_next  = !pop && (skid_valid || (take && head_valid));
 
-  // port register, the head of the issue stage
+  // Two slots, written and read in turn. The issue decision arrives late from the tiles'
+  // updates, so it moves only the read pointer and the valid bits and drives no wide enable.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= skid_valid || take;
+      if (take) begin
+        slot_valid[write_slot] <= 1'b1;
+        write_slot             <= !write_slot;
       end
-      skid_valid <= skid_next;
+      if (pop) begin
+        slot_valid[read_slot] <= 1'b0;
+        read_slot             <= !read_slot;
+      end
     end
   end
 
+  // each slot loads whenever it is free, so that its enable stays off the issue path
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= skid_valid ? skid_data : in_data;
-    end
-  end
-
-  // skid, loaded whenever it is free so that its enable stays off the issue path
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!slot_valid[slot]) begin
+        slot_data[slot] <= in_data;
+      end
     end
   end
 
