@@ -10,6 +10,10 @@ proc hook_report {dir} {
 
 # the tree builder spends skew on data paths unless it is bounded
 proc hook_cts_options {} {
-  global cts_max_skew
-  return [list -max_skew $cts_max_skew]
+  global cts_max_skew cts_useful_skew
+  set options [list -max_skew $cts_max_skew]
+  if {[info exists cts_useful_skew]} {
+    lappend options -useful_skew $cts_useful_skew
+  }
+  return $options
 }
