@@ -144,11 +144,17 @@ Scan
 ~~~~
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en``.
-Chains 2i and 2i+1 pass through tile i. Each chain holds 4,502 or 4,503 flip-flops in the current
-placement, so a full load takes 4,503 shift cycles. The tester stops ``clk``, sets SCAN_MODE
-(code 0x2) to 1 through the TAP, then shifts at 200 MHz with ``scan_en`` high and captures at
-speed with ``scan_en`` low. Every port but the TAP is given 2 ns of the 5 ns shift cycle outside
-the block. ``scan_out`` is held at 0 while ``scan_en`` is low.
+Chains 2i and 2i+1 pass through tile i. Each chain holds 4,538 or 4,539 flip-flops in the current
+placement, so a full load takes 4,539 shift cycles. The chain table gives their order. The
+tester stops ``clk``, sets SCAN_MODE (code 0x2) to 1 through the TAP, then shifts at 200 MHz with
+``scan_en`` high and captures at speed with ``scan_en`` low. Every port but the TAP is given 2 ns
+of the 5 ns shift cycle outside the block. ``scan_out`` is held at 0 while ``scan_en`` is low,
+and ``scan_in`` is read only while it is high.
+
+In test mode ``rst_n`` drives the core reset directly, bypassing its synchronizer. The tester
+holds ``rst_n`` high through at-speed capture and asserts it only in capture cycles at the
+shift rate, because its paths cross the whole die and are timed at speed only in functional
+mode, from the synchronizer.
 
 Hand-off views
 --------------

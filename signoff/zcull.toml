@@ -42,6 +42,12 @@ modes = ["func", "bist"]
 reason = "asserted asynchronously and released through the two-stage synchronizer u_rst_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.u_rst_sync.stage2"]
+to = ["*u_done_sync.stage*"]
+reason = "the core reset clears the BIST done synchronizer u_done_sync in tck asynchronously, so that BIST status reads 0 from the assertion of rst_n; bist_done is low when the clear releases, so both stages stay 0"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]

@@ -10,14 +10,18 @@ source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir tap.sdc]
 source [file join $sdc_dir core_reset.sdc]
 
+# Through the bypass rst_n reaches the core only in the test modes: capture holds it high, and
+# shift runs at 5 ns, so repair leaves those paths alone.
+set_false_path -from [get_ports rst_n] -through [get_pins *u_reset_bypass.u_cell/Y]
+
 # test_mode changes only while clk is stopped. Its path from the TAP into clk is bounded to one
 # clk cycle so that it is not left untimed, and its hold is not checked.
 set_max_delay 690 -ignore_clock_latency -through [get_pins *u_test_mode_buf.u_buf/Y]
 set_false_path -hold -through [get_pins *u_test_mode_buf.u_buf/Y]
 
-# scan_out is read by the tester only in shift mode, where it has 2 ns of 5 ns. At 690 ps the
-# half cycle of the tiles' lockup latches can't be met, so repair is kept off it.
-set_false_path -setup -to [get_ports scan_out*]
+# scan_out is read by the tester only in shift mode, where it has 2 ns of 5 ns, so its setup
+# is bounded by the shift budget here
+set_max_delay 3000 -to [get_ports scan_out*]
 
 # scan_en changes only in shift mode, where clk runs at 5 ns and the tester takes 2 ns of it;
 # in the at-speed modes it is held. Its setup is therefore bounded by the shift budget here,

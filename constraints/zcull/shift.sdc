@@ -23,3 +23,7 @@ set_output_delay {*}$outside -max 2000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
 source [file join $sdc_dir tap.sdc]
+
+# In test mode the core reset bypasses u_rst_sync, whose output then serves no register, so
+# the removal of rst_n at its clears is not checked.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells *u_rst_sync.stage*]

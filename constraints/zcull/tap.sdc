@@ -42,3 +42,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins *u_tap*dr_shift*/D]
 # bounded to one clk cycle like the other crossings and its removal is not checked
 set_max_delay 690 -ignore_clock_latency -from [get_clocks clk] -to [get_cells *u_done_sync.stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells *u_done_sync.stage*]
+
+# In test mode the core reset is rst_n itself, through the bypass, and the tester drives it with
+# clk from the registers' mean arrival, so the bound above would charge it the tree's latency.
+# Its clear of u_done_sync is asynchronous to tck, BIST status is not read in the test modes,
+# and the synchronizer's two stages take up the release, so the path is not timed.
+set_false_path -from [get_ports rst_n] -to [get_cells *u_done_sync.stage*]
