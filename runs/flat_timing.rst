@@ -1,0 +1,106 @@
+Flat timing of the top
+======================
+
+The sign-off times each level alone, and the top reads the tile's Liberty views, so its slack
+leaves out the paths inside the tiles and the skew between a tile's registers and the top's.
+``scripts/flat_timing.py`` times the whole design in OpenSTA instead, one session for each mode
+and corner: the top's final netlist with the tile's final netlist under each of its eight
+instances, the kit's SS or FF cells, the SRAM's typical view and the top's mode constraints, with
+every clock propagated. The same session lists every register pair that meets across a tile pin.
+
+The inputs were copies of the top's sign-off outputs written at 03:13 (``final.v`` and the SS and
+FF parasitics) and of the tile's written at 00:57. Both levels' SS and FF files are identical,
+because the extraction rules hold one corner.
+
+Parasitics across the tile pins
+-------------------------------
+
+Read with ``read_spef -path`` for each tile and then the top's file, every net that crosses a
+tile pin keeps only its driver's side. The wire inside the tile (median 0.47 fF, 7.7 fF on
+``clk``) or the top's wire outside is dropped, and ``report_parasitic_annotation`` counts those
+6,184 nets (773 a tile) as partly annotated. For example, on ``u_tile0/blk_cov[3]`` the driver
+saw 0.65 fF where the tile's own file adds 3.27 fF, and the wire delay to the tile's input buffer
+read 0.
+
+The script therefore stitches the two files into one before the sessions. Each tile's port net
+is joined to the top's net at the pin node, and the tile's other nets and nodes are renamed under
+the instance. On the route-stage top, timed at the slow corner in func mode:
+
+=========================  ============  ============  ================
+parasitics                 setup WNS     setup TNS     partly annotated
+=========================  ============  ============  ================
+each level with ``-path``  -520.3 ps     -104,973 ps   6,184 drivers
+stitched                   -530.9 ps     -181,607 ps   0
+=========================  ============  ============  ================
+
+Results
+-------
+
+=======  ======  =========  ============  ========  ========  ==========
+mode     corner  setup WNS  setup TNS     hold WNS  hold TNS  session
+=======  ======  =========  ============  ========  ========  ==========
+func     slow    -210.14    -190,715.47   14.16     0         565 s
+func     fast    12.09      0             -5.16     -5.58     561 s
+shift    slow    -440.10    -2,357.20     14.16     0         541 s
+shift    fast    17.99      0             -5.16     -5.58     543 s
+capture  slow    -210.14    -191,044.59   14.16     0         586 s
+capture  fast    12.09      0             -5.16     -5.58     575 s
+bist     slow    -210.14    -191,044.59   14.16     0         588 s
+bist     fast    12.09      0             -5.16     -5.58     582 s
+=======  ======  =========  ============  ========  ========  ==========
+
+Slack is in ps. Each session ran on one thread, three side by side on a shared machine, and took
+about 1.5 minutes to load and annotate, 2.5 more to read the constraints (the port budgets time
+the clock), 1.7 for the slack and 3.7 for the crossings. Stitching took a minute a corner. No net was left unannotated, apart from 287 that drive no load.
+
+Port registers
+--------------
+
+Every one of the 769 tile pins timed in func mode has a register on both sides. Of the other
+five, ``clk`` carries no data, ``scan_en`` and ``scan_out`` are held constant and
+``upd_changed`` is left unconnected in the top. In shift mode ``scan_out``
+leaves through the tile's lockup latch to the die's port. Insertion is the clock arrival from the
+``clk`` port, early to late, and skew is the capture register's arrival less the launch
+register's, both taken midway between early and late.
+
+======  ==============  ==============  ==========  =========  ===========  ==========
+corner  top insertion   tile insertion  setup skew  hold skew  setup slack  hold slack
+======  ==============  ==============  ==========  =========  ===========  ==========
+slow    355.2 to 469.9  387.3 to 519.5  -88.9       92.7       -196.0       42.3
+fast    213.9 to 284.1  235.5 to 313.9  -59.0       60.6       181.1        -5.2
+======  ==============  ==============  ==========  =========  ===========  ==========
+
+The figures are the worst over the eight tiles, in ps, and are the same in every mode. The
+slow-corner skew stays below the 170 ps that the tile's port budgets allow for it.
+
+What fails
+----------
+
+Setup at the slow corner fails on ``upd_pos`` and ``upd_valid`` from every tile into the record
+paths' ``u_port.head_data``, down to -196 ps. The tile's register drives the pin through an
+inverter with 129 ps of slew, the top's logic from the pin to the register takes about 480 ps of
+the 300 ps that the tile's budget leaves it, and the launch is 105 ps later than the capture. The
+top's own sign-off, with the tile's slow view, reads -1.8 ps at the same endpoint
+(``g_path[3].u_record_path.u_port.head_data[61]``), so the view is about 190 ps optimistic on
+this output.
+
+The worst setup path in func and capture mode (-210 ps) starts at ``rast_cov[473]``, which the
+top's sign-off also fails, by -171 ps. Its port budget counts from the register nearest the mean
+clock arrival, and in the flat design that mean includes the tiles' registers. The reference pin
+became a tile register at 475 ps, where the top's sign-off took ``scan_lockup_15_tile``, so every
+port budget here is shifted by the difference between the two.
+
+In shift mode ``scan_out`` from the lockup latches of tiles 2, 3, 5, 6 and 7 reaches the die's
+port up to 440 ps after the 3 ns at which the tester's 2 ns budget starts. At the fast corner,
+hold fails by 5.16 ps into ``u_tile2/in_block[401]`` from ``blk_cov[49]``, and by 0.42 ps into
+``u_tile6`` from ``blk_record[4]``. The top's sign-off reads +6.9 ps of hold in func mode at
+that corner.
+
+Not checked
+-----------
+
+The crossings were listed with at most eight paths to each endpoint, so a top register fed from
+more pins of one tile shows only its worst eight. A latch launching is counted as a register.
+Coupling capacitance is grounded. The run times the constraints as they stand in the work tree,
+and one attempt failed while they were being edited. The sessions read them after the edit that
+holds ``scan_in`` in func mode, and the top's sign-off before it.

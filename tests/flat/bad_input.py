@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+DRIVER = Path(__file__).resolve().parents[2] / "scripts" / "flat_timing.py"
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable, str(DRIVER)] + arguments, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def option(arguments, name, default):
+    return arguments[arguments.index(name) + 1] if name in arguments else default
+
+
+def without(arguments, name):
+    if name not in arguments:
+        return list(arguments)
+    at = arguments.index(name)
+    return arguments[:at] + arguments[at + 2:]
+
+
+def missing_spef(arguments, folder):
+    source = Path(option(arguments, "--tile-parasitics", "build/signoff/zcull_tile/parasitics"))
+    copy = folder / "missing"
+    copy.mkdir()
+    (copy / "SS.spef").symlink_to((source / "SS.spef").resolve())
+    status, text = run(without(arguments, "--tile-parasitics")
+                       + ["--tile-parasitics", str(copy), "--out", str(folder / "missing_out")])
+    missing = re.findall(r"^FAIL missing input (\S+)$", text, re.MULTILINE)
+    if missing != [str(copy / "FF.spef")]:
+        return f"expected only {copy / 'FF.spef'} missing, got {missing or text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
+def unannotated(arguments, folder):
+    # a tile with one of its inner nets taken out of the file leaves eight drivers unannotated
+    source = Path(option(arguments, "--tile-parasitics", "build/signoff/zcull_tile/parasitics"))
+    copy = folder / "unannotated"
+    copy.mkdir()
+    removed = None
+    with open(source / "SS.spef") as original, open(copy / "SS.spef", "w") as cut:
+        block = []
+        for line in original:
+            if line.startswith("*D_NET") or block:
+                block.append(line)
+            else:
+                cut.write(line)
+            if block and line.startswith("*END"):
+                inner = not any(entry.startswith("*P ") for entry in block)
+                if removed is None and inner and float(block[0].split()[2]) > 0.001:
+                    removed = block[0].split()[1]
+                else:
+                    cut.writelines(block)
+                block = []
+    (copy / "FF.spef").symlink_to((source / "FF.spef").resolve())
+    status, text = run(without(arguments, "--tile-parasitics")
+                       + ["--tile-parasitics", str(copy), "--modes", "func", "--corners", "slow",
+                          "--out", str(folder / "unannotated_out")])
+    if not re.search(r"^FAIL func slow: [1-9]\d* unannotated nets", text, re.MULTILINE):
+        return f"no annotation fault after net {removed} was taken out: {text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Feed the flat timing run bad inputs; each must fail.")
+    parser.add_argument("--session", action="store_true", help="also run one timing session (minutes)")
+    parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
+    args, passed = parser.parse_known_args()
+    cases = [missing_spef] + ([unannotated] if args.session else [])
+    folder = Path(args.keep or tempfile.mkdtemp(prefix="flat_bad_"))
+    folder.mkdir(parents=True, exist_ok=True)
+    failures = 0
+    try:
+        for case in cases:
+            error = case(passed, folder)
+            print(f"{case.__name__}: {'caught' if error is None else 'NOT CAUGHT: ' + error}")
+            failures += error is not None
+    finally:
+        if not args.keep:
+            shutil.rmtree(folder)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
