@@ -47,6 +47,10 @@ zcull_RTL = $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) rtl/tile/zcull_til
 zcull_BLACKBOXES := zcull_tile
 zcull_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(wildcard $(TILE_VIEWS)/zcull_tile.lef)
 zcull_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_VIEWS)/zcull_tile_slow.lib)
+# Each corner reads the tile's view of that corner: the slow view at the fast corner would
+# lend the top's hold paths the slow clock-to-output. The SRAM has one typical view.
+zcull_FAST_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_VIEWS)/zcull_tile_fast.lib)
+zcull_TYPICAL_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_VIEWS)/zcull_tile_typical.lib)
 zcull_DONT_TOUCH := *u_icg *u_test_mode_buf *u_bist_active_buf *u_reset_bypass
 
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
@@ -56,6 +60,9 @@ endif
 RTL = $($(BLOCK)_RTL)
 export MACRO_LEFS = $(strip $($(BLOCK)_MACRO_LEFS))
 export MACRO_LIBS = $(strip $($(BLOCK)_MACRO_LIBS))
+export SLOW_MACRO_LIBS = $(MACRO_LIBS)
+export FAST_MACRO_LIBS = $(strip $($(BLOCK)_FAST_MACRO_LIBS))
+export TYPICAL_MACRO_LIBS = $(strip $($(BLOCK)_TYPICAL_MACRO_LIBS))
 
 # The flow's constraints come from constraints/, or from a scratch file in the build
 # folder while constraints/ has none for the block.
@@ -88,7 +95,7 @@ FORCE:
 
 .PHONY: help
 help:
-	@echo "make synth|floorplan|scan|place|ir|cts|route|final|views BLOCK=$(subst $() ,|,$(BLOCKS))"
+	@echo "make synth|floorplan|scan|place|ir|cts|route|eco|final|views BLOCK=$(subst $() ,|,$(BLOCKS))"
 	@echo "make check|early BLOCK=..., make model, make bench, make ci"
 
 # libraries
@@ -112,7 +119,8 @@ $(B)/synth/$(BLOCK).v: $(B)/synth/inputs.sha
 synth: $(B)/synth/$(BLOCK).v
 
 # layout stages, each from the database of the one before
-PNR_COMMON = flow/common/open.tcl flow/$(BLOCK)/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(MACRO_LEFS) $(MACRO_LIBS)
+PNR_COMMON = flow/common/open.tcl flow/$(BLOCK)/setup.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_ALL) $(MACRO_LEFS) \
+  $(sort $(MACRO_LIBS) $(FAST_MACRO_LIBS) $(TYPICAL_MACRO_LIBS))
 floorplan_INPUTS = $(B)/synth/$(BLOCK).v flow/common/floorplan.tcl flow/common/pins.tcl flow/$(BLOCK)/floorplan.tcl \
   flow/common/bumps.tcl $(wildcard flow/$(BLOCK)/macros.tcl)
 scan_INPUTS = $(B)/floorplan/$(BLOCK).odb flow/common/scan.tcl
@@ -120,14 +128,19 @@ place_INPUTS = $(B)/scan/$(BLOCK).odb flow/common/place.tcl flow/common/scan_cha
   $(wildcard flow/$(BLOCK)/scan_chains.tcl)
 cts_INPUTS = $(B)/place/$(BLOCK).odb flow/common/cts.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
 route_INPUTS = $(B)/cts/$(BLOCK).odb flow/common/route.tcl flow/common/reports.tcl
-final_INPUTS = $(B)/route/$(BLOCK).odb flow/common/final.tcl flow/common/reports.tcl
-PNR_STAGES := floorplan scan place cts route final
+eco_INPUTS = $(B)/route/$(BLOCK).odb flow/common/eco.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
+# The top repairs its timing on the extracted routes in an ECO stage ahead of the final one.
+zcull_tile_FINAL_FROM := route
+zcull_FINAL_FROM := eco
+export FINAL_FROM := $($(BLOCK)_FINAL_FROM)
+final_INPUTS = $(B)/$(FINAL_FROM)/$(BLOCK).odb flow/common/final.tcl flow/common/reports.tcl
+PNR_STAGES := floorplan scan place cts route eco final
 
 export NETLIST := $(B)/synth/$(BLOCK).v
 
 define pnr_stage
 $(B)/$(1)/inputs.sha: $$($(1)_INPUTS) $$(PNR_COMMON) FORCE
-	$$(call stamp,$$(PNR) $$(VTS) $$(MACRO_LEFS) $$(MACRO_LIBS))
+	$$(call stamp,$$(PNR) $$(VTS) $$(MACRO_LEFS) $$(MACRO_LIBS) $$(FAST_MACRO_LIBS) $$(TYPICAL_MACRO_LIBS))
 
 $(B)/$(1)/$(BLOCK).odb: $(B)/$(1)/inputs.sha
 	@mkdir -p $$(@D)
@@ -154,11 +167,13 @@ final: $(B)/final/$(BLOCK).gds
 VIEW_CORNERS := slow typical fast
 export VIEWS_SDC := constraints/$(BLOCK)/views.sdc
 
-$(B)/views/$(BLOCK)_%.lib: $(B)/final/$(BLOCK).odb flow/common/views.tcl $(VIEWS_SDC)
+$(B)/views/$(BLOCK)_%.lib: $(B)/final/$(BLOCK).odb $(B)/final/$(BLOCK).spef flow/common/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(@D)/$*.log
 
 $(B)/views/$(BLOCK).lef: $(B)/views/$(BLOCK)_slow.lib
+
+$(B)/final/$(BLOCK).spef: $(B)/final/$(BLOCK).odb
 
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(BLOCK)_$(corner).lib) $(B)/views/$(BLOCK).lef
@@ -228,7 +243,27 @@ signoff:
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml
 	$(MAKE) BLOCK=zcull equiv scan-sim
-	$(MAKE) xprop
+	$(MAKE) xprop bist-sim targets flat-timing
+
+# targets that the sign-off command does not measure, on the final layouts of both levels
+.PHONY: targets targets-test
+targets:
+	python3 scripts/check_targets.py --tile build/zcull_tile/final/zcull_tile.def \
+	  --top build/zcull/final/zcull.def --chains build/zcull/place/reports/chains.rpt
+targets-test:
+	python3 tests/targets/run.py
+
+# flat timing of the top with its tiles as netlists, from both levels' sign-off outputs
+.PHONY: flat-timing flat-timing-test
+flat-timing: $(SRAM_LIB)
+	python3 scripts/flat_timing.py --out build/flat_timing --jobs 4 --threads 2
+flat-timing-test:
+	python3 tests/flat/bad_input.py
+
+# the scan chain table of the hand-off, from the placement reports
+.PHONY: chain-table
+chain-table:
+	python3 scripts/chain_table.py -o doc/scan_chains.rst
 
 # The layout pictures of the README, drawn from a level's final DEF, or another stage's.
 PICTURE_STAGE ?= final

@@ -27,3 +27,15 @@ top_trial_channels_soft,worktree (top_route_6 with soft blockages over the chann
 top_place_8,worktree (top_route_6 with the channels' rows and end cells removed),place,-22.9,-64.7,-7.8,,,15199.6,105160
 top_cts_8,worktree (as top_place_8),cts,0.2,0,6.0,,,15385.4,106568
 top_route_8,worktree (as top_place_8),route,-217.4,-19627.1,-61.7,15383,0,15818.4,109871
+top_route_9a,worktree (tile views per corner; rst_n at mean arrival in the flow SDC; repair_design on global routes),route (stopped at the incremental global route after repair),-221.0,-3838.3,4.3,33891,,15230.2,105074
+top_route_9,worktree (as top_route_9a without repair_design on global routes; rst_n kept off u_done_sync in the test modes),route,-85.9,-4885.8,4.8,20958,0,16011.5,111623
+top_eco_1,worktree (top_route_9; ECO with repair_design and repair_timing on extracted routes),eco,-276.7,-21451.5,4.8,,0,16095.3,113037
+top_eco_2,worktree (top_route_9; ECO with repair_timing alone on extracted routes),eco,-161.2,-1237.2,3.6,,0,16038.9,111969
+top_eco_trial_routed,worktree (top_route_9; the router's own routed-timing repair in place of the ECO recipe; taken back),eco,-123.2,-2671.0,6.7,,6,16034.0,111931
+top_trial_strip_fence,worktree (top_route_9 with both port strips fenced off during global placement; taken back),route,-167.8,-37987.0,4.9,,376,15965.3,112955
+top_route_11,worktree (tree with 40 ps of useful skew; the flow leaves rst_n's bypass paths untimed),route (stopped at global route with overflow short of tracks),5.2,0,6.0,18922,,15339.2,106392
+top_route_11b,worktree (as top_route_11 with each chain ending on a top flop; scan_out bounded by the shift budget; global route may leave overflow),route,-84.6,-1205.4,1.1,,0,15822.4,109179
+top_eco_3a,worktree (top_route_11b; one ECO round on extracted routes: -43.6 ps before it),eco,-9.6,-43.0,5.9,,0,15949.7,110825
+top_eco_3b,worktree (top_route_11b; a second ECO round sizing all cells again: 1232 cells and 2836 nets; taken back),eco,-63.3,-283.0,5.9,,0,16014.7,111787
+top_eco_4,worktree (top_route_11b; second ECO round with the cells of failing paths alone, hold padded to its margin again: 1232 cells; taken back),eco,-36.2,-102.4,5.9,,0,16014.7,111787
+top_eco_5,worktree (top_route_11b; second ECO round with the cells of failing paths alone and hold mended only where it fails: 809 cells; taken back),eco,-19.7,-81.3,6.0,,0,16002.4,111505

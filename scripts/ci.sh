@@ -20,16 +20,18 @@ step make BLOCK=zcull_tile route views check early
 step python3 scripts/check_stage.py zcull_tile route
 step make BLOCK=zcull_tile equiv scan-sim
 
-# top: through detailed routing
-step make BLOCK=zcull route ir check early
+# top: through detailed routing, the ECO on the extracted routes and the final layout
+step make BLOCK=zcull eco ir check early
 step python3 scripts/check_stage.py zcull cts
 step python3 scripts/check_stage.py zcull route
-step make BLOCK=zcull equiv
+step python3 scripts/check_stage.py zcull eco
+step make BLOCK=zcull final equiv scan-sim
+step make bist-sim targets
 
 # own checks and the sign-off's function groups
 step make xprop
-step signoff run signoff/zcull_tile.toml --only lock,design,bench,mutants --out build/signoff/zcull_tile.ci
-step signoff run signoff/zcull.toml --only lock,design,bench,mutants --out build/signoff/zcull.ci
+step signoff run signoff/zcull_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/zcull_tile.ci
+step signoff run signoff/zcull.toml --only lock,design,bench,coverage,mutants --out build/signoff/zcull.ci
 
 for failure in "${failures[@]}"; do
   echo "failed: $failure"

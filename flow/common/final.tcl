@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $flow_dir/common/reports.tcl
 
 set corners {slow fast}
-open_stage route $corners
+open_stage $::env(FINAL_FROM) $corners
 run_hook final
 set report [report_dir final]
 

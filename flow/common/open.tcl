@@ -33,13 +33,14 @@ proc read_physical {} {
   }
 }
 
-# corners are named after their environment variables: slow reads SLOW_LIBS
+# corners are named after their environment variables: slow reads SLOW_LIBS and
+# SLOW_MACRO_LIBS, so that each macro gives the view of its own corner
 proc read_timing {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set libs [concat [env_list [string toupper $corner]_LIBS] [env_list MACRO_LIBS]]
+    set libs [concat [env_list [string toupper $corner]_LIBS] [env_list [string toupper $corner]_MACRO_LIBS]]
     foreach lib $libs {
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $lib
@@ -66,7 +67,7 @@ proc open_stage {stage corners} {
   global build_dir block
   read_db $build_dir/$stage/$block.odb
   read_timing $corners
-  if {$stage in {cts route final}} {
+  if {$stage in {cts route eco final}} {
     set ::clock_tree_built 1
   }
   read_constraints

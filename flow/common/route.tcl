@@ -7,7 +7,12 @@ run_hook route
 set report [report_dir route]
 
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $report/congestion.rpt -verbose
+# A block may leave a little overflow to the detailed router, which has cleared such at the top.
+set route_options {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  lappend route_options -allow_congestion
+}
+global_route -congestion_iterations 50 -congestion_report_file $report/congestion.rpt -verbose {*}$route_options
 
 # repair on global routes, then the routes of the changed nets again
 estimate_parasitics -global_routing

@@ -8,7 +8,10 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 run_hook views
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The final stage's parasitics: extraction alone leaves the timer on pin loads, which took
+# the tile's clock tree and port wires out of its arcs, about 190 ps on clk to upd_pos
+# against flat timing.
+read_spef $build_dir/final/$block.spef
 file mkdir $build_dir/views
 write_timing_model -library_name ${block}_$corner -cell_name $block $build_dir/views/${block}_$corner.lib
 if {$corner eq "slow"} {

@@ -4,6 +4,10 @@
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
 set cts_max_skew     25
+# The registers behind the rasterizer and shader-core ports were clocked 20 to 90 ps ahead of
+# the mean arrival that their port budgets count from (run top_eco_2), so the tree may spend
+# some skew where a path needs it.
+set cts_useful_skew  40
 set cts_cluster_size 20
 set cts_cluster_span 30
 

@@ -1,7 +1,8 @@
 # Chains 2i and 2i+1 run through tile i. Each starts with a segment of the top's scan flops
 # nearest the tile, then a lockup latch on the top's clock, then the tile's own chain, which
-# leaves the tile at its scan_out already gated by scan_en. The top segments are cut so that
-# every chain holds the same number of flops, the tile's included.
+# leaves the tile at its scan_out already gated by scan_en, and ends on the segment's last
+# flop. The top segments are cut so that every chain holds the same number of flops, the
+# tile's included.
 
 proc tile_chain_lengths {report} {
   set file [open $report]
@@ -49,9 +50,10 @@ proc add_lockup {name data_net clock_net x y} {
 }
 
 proc stitch_block_chains {} {
-  global tile_master scan_chain_count tile_chain_report build_dir clock_port
+  global tile_master scan_chain_count tile_chain_report build_dir clock_port scan_enable scan_gate_master
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock_port] getNet]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
 
   set tile_lengths [tile_chain_lengths $tile_chain_report]
   set tiles {}
@@ -130,9 +132,16 @@ proc stitch_block_chains {} {
       }
       set names [lsort [dict keys $groups]]
       set main [$clock_net getName]
-      if {$main in $names} {
-        set names [concat [lsearch -all -inline -not $names $main] [list $main]]
+      if {$main ni $names} {
+        error "chain $chain has no flop on [$clock_net getName]"
       }
+      set names [concat [lsearch -all -inline -not $names $main] [list $main]]
+
+      # The tile's chain ends on a latch that opens with clk low, which leaves half a shift
+      # cycle to reach a port across the die (run top_signoff_1: 428 ps short). A flop of the
+      # top on clk takes it over, and the port gets a whole cycle.
+      set tail [lindex [dict get $groups $main] end]
+      dict set groups $main [lrange [dict get $groups $main] 0 end-1]
 
       set in_port "scan_in\[$chain\]"
       set out_port "scan_out\[$chain\]"
@@ -170,17 +179,22 @@ proc stitch_block_chains {} {
       puts $order "  lockup scan_lockup_${chain}_tile on [$clock_net getName]"
       puts $order "  tile [$tile_inst getName] scan_in\[$part\] .. scan_out\[$part\], [lindex $tile_lengths $part] flops"
 
-      # the tile's scan_out drives the chain's output port
-      set out_net [release_port $out_port]
-      set tile_out [$tile_inst findITerm "scan_out\[$part\]"]
-      set old [$tile_out getNet]
-      if {$old ne "NULL"} {
-        $tile_out disconnect
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-          odb::dbNet_destroy $old
-        }
+      # the tile's scan_out feeds the last top flop, which drives the chain's output port
+      # through a gate that holds it at 0 outside shift
+      set previous [output_net $tile_inst "scan_out\[$part\]"]
+      set si [$tail findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
       }
-      $tile_out connect $out_net
+      $si connect $previous
+      puts $order "  top [$tail getName]"
+      set out_net [release_port $out_port]
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate_master] "scan_out_gate_$chain"]
+      [$gate findITerm A] connect [output_net $tail QN]
+      [$gate findITerm B] connect $enable_net
+      [$gate findITerm Y] connect $out_net
+      $gate setLocation {*}[inst_center $tail]
+      $gate setPlacementStatus PLACED
 
       set length [expr {[llength $part_flops] + [lindex $tile_lengths $part]}]
       lappend lengths $length
