@@ -39,3 +39,7 @@ top_eco_3a,worktree (top_route_11b; one ECO round on extracted routes: -43.6 ps 
 top_eco_3b,worktree (top_route_11b; a second ECO round sizing all cells again: 1232 cells and 2836 nets; taken back),eco,-63.3,-283.0,5.9,,0,16014.7,111787
 top_eco_4,worktree (top_route_11b; second ECO round with the cells of failing paths alone, hold padded to its margin again: 1232 cells; taken back),eco,-36.2,-102.4,5.9,,0,16014.7,111787
 top_eco_5,worktree (top_route_11b; second ECO round with the cells of failing paths alone and hold mended only where it fails: 809 cells; taken back),eco,-19.7,-81.3,6.0,,0,16002.4,111505
+top_eco_6,worktree (port slots under pointers; tile views from the final parasitics; one ECO round: -76.3 ps before it),eco,-24.3,-2460.8,6.9,,0,15746.6,107678
+top_eco_7,worktree (top_eco_6 with hold buffers taken off late paths before the repair: 656),eco,-34.1,-142.2,6.9,,0,15722.1,107395
+top_eco_8,worktree (as top_eco_7 with a second round),eco,-0.1,-0.1,6.9,,0,15726.0,107439
+top_eco_trial_margin,worktree (top_eco_8 with the ECO aiming 15 ps past zero; taken back),final,-55.5,-110.0,6.9,,,15726.5,107453

@@ -47,6 +47,37 @@ proc eco_round {round} {
   # together at one end, which left them slower after routing (run top_eco_1).
   set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
   global_route -start_incremental
+
+  # Hold buffers of earlier stages on paths that now miss setup come out, and hold repair puts
+  # back what the extracted routes need: on the rasterizer inputs of run top_eco_6 seven of
+  # them took 230 ps of setup where hold had 78 ps to spare.
+  set late {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || ![string match hold* [get_full_name $cell]]} {
+        continue
+      }
+      set inst [$db_block findInst [get_full_name $cell]]
+      if {$inst ne "NULL"} {
+        dict set late [$inst getName] $inst
+      }
+    }
+  }
+  set rejoined {}
+  dict for {name inst} $late {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend rejoined [$net getName]
+      }
+    }
+  }
+  if {[dict size $late]} {
+    remove_buffers {*}[dict keys $late]
+  }
+  puts "eco: round $round, [dict size $late] hold buffers taken off late paths"
+
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
 
@@ -77,6 +108,12 @@ proc eco_round {round} {
       set nets [net_of_changed $nets $inst]
     }
   }
+  foreach name $rejoined {
+    set net [$db_block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
   foreach net [$db_block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -96,10 +133,11 @@ proc eco_round {round} {
     -output_drc $report/drc.rpt -verbose 1
 }
 
-# One round at the top. Each second round that was tried lost time, because the nets that it
-# routed again came out slower than their estimates: sizing all cells again (run top_eco_3b),
-# the failing paths' cells alone (top_eco_4), and hold mended only where it failed (top_eco_5).
-set eco_rounds 1
+# Two rounds at the top. Second rounds without the hold trim lost time, because the nets that
+# they routed again came out slower than their estimates (runs top_eco_3b, top_eco_4 and
+# top_eco_5). With it the second round changed 67 cells and took the top from -34 ps to
+# -0.06 ps (run top_eco_8).
+set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
 }
