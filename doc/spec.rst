@@ -279,8 +279,8 @@ set.
 
 The save/restore engine drives ``hold`` to every record path, which registers it once and drops
 ``rast_ready`` while its copy is high. Blocks already taken keep issuing. ``path_idle`` is a
-register in each record path, set when its port register, skid, scoreboard and top update
-register are empty and its credit counter is full.
+register in each record path, set when its two port slots, scoreboard and top update register
+are empty and its credit counter is full.
 
 ======  ===========================================================================================
 cycle   event
@@ -473,7 +473,10 @@ the TAP are not scanned, because the TAP holds ``test_mode`` while the chains sh
 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), and chains 2i and 2i+1 run
 through tile i. Each starts with a segment of the top's flip-flops, then passes a lockup latch on
 the top's clock at the tile's ``scan_in``, then one of the tile's two chains, which ends on a
-lockup latch on the tile's clock at the tile's ``scan_out``. A lockup latch also sits wherever a
+lockup latch on the tile's clock at the tile's ``scan_out``, and ends on the last flip-flop of
+its top segment, which drives the chain's ``scan_out`` port. That latch opens on the falling edge,
+so the flip-flop gives the port a whole shift cycle where the latch would leave it half of one.
+A lockup latch also sits wherever a
 top segment passes between ``clk`` and ``axi_clk`` flip-flops. The tile declares ``scan_en``,
 ``scan_in[1:0]`` and ``scan_out[1:0]`` in its RTL, and the chains are stitched in the layout.
 ``scan_out`` is gated by ``scan_en``, so it is constant outside shift mode.
@@ -483,19 +486,20 @@ in order of y, and each tile's share is cut into two serpentine segments. Each s
 stays in one piece beside its tile, and its lockup latch stands at the tile's pin. An earlier
 stitching, which gave each flop to the nearest tile with room left, spread the shared logic of
 the east end across the die and left a latch 296 um from its tile's ``scan_in``. The stitched
-chains of top_place_4 are:
+chains of top_eco_8 are:
 
 ==================  =================  ===============  ===========  ===============================
 chains              top flip-flops     tile             total        lockup latches
                                        flip-flops
 ==================  =================  ===============  ===========  ===============================
-16, two per tile    1,212 or 1,213     3,290            4,502 or     one at each tile entry, and
-                                                        4,503        one before the AXI registers
-                                                                     in chains 6 and 7
+16, two per tile    1,249 or 1,250     3,290            4,539 or     one at each tile entry, and
+                                                        4,540        one before the AXI registers
+                                                                     in some chains
 ==================  =================  ===============  ===========  ===============================
 
 The chains differ by one flip-flop (0.02%), against the limit of 2% of the longest. The layout
-writes the chain table with the order of every chain at each build.
+writes the order of every chain at each build, and the chain table (Scan chains) is generated
+from it.
 
 TAP
 ~~~
@@ -622,7 +626,7 @@ The estimate gave the top 30,000 cells, about 4,000 um2, a quarter of the 16,300
 spine offers beside the macros (32 x 234 um2 = 7,490 um2). Synthesis gives the top 63,000 to
 65,000 cells in the recent states of its RTL (65,329 with the 8 tiles and 32 SRAMs in the netlist
 of the first top layout). Each record path holds about 2,400 flip-flops: the quad buffer (593),
-the block's port register and skid (367), three 256-bit record registers (record, update and
+the block's two port slots (367), three 256-bit record registers (record, update and
 write), two more copies of the block's 182 bits and 192 counter bits. The flip-flops that
 synthesis may use have only an inverted output and synthesis keeps each register's polarity, so
 an inverter follows most flip-flops that feed a port, an SRAM or another register directly. In
@@ -730,8 +734,9 @@ which opens on the falling edge of ``clk``, so it arrives up to about 100 ps aft
 at speed (450 ps) and after 2.5 ns in shift (2.7 ns). ``scan_out`` leaves through the tile's
 lockup latch, which opens at the same time. It is read only by the tester in shift mode and is
 gated off by ``scan_en`` at speed, so at speed it takes no time outside and the latch keeps the
-rest of the cycle. In shift it must reach the tile's pin by 2.7 ns, which leaves the top 300 ps
-to the ``scan_out`` port of the die, read by the tester 2 ns before the edge.
+rest of the cycle. In shift it must reach the tile's pin by 2.7 ns. The top takes it into a
+flip-flop on the next rising edge, which leaves it 2.3 ns, and that flip-flop then has a whole
+shift cycle to the ``scan_out`` port of the die, read by the tester 2 ns before the edge.
 
 Targets
 ~~~~~~~

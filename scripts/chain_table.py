@@ -26,7 +26,7 @@ def read_order(path):
             match = re.fullmatch(r"chain (\d+) (\S+) -> (\S+)", text)
             if match:
                 chains.append({"index": int(match[1]), "scan_in": match[2], "scan_out": match[3],
-                               "parts": [], "tile": None})
+                               "parts": [], "tile": None, "tail": []})
                 continue
             if not chains:
                 sys.exit(f"chain_table: {path}:{number}: an entry before the first chain")
@@ -34,7 +34,8 @@ def read_order(path):
             match = re.fullmatch(r"  top (\S+)", text)
             if match:
                 if chain["tile"] is not None:
-                    sys.exit(f"chain_table: {path}:{number}: a top flop after the tile")
+                    chain["tail"].append(match[1])
+                    continue
                 parts = chain["parts"]
                 if not parts or parts[-1]["kind"] != "flops":
                     parts.append({"kind": "flops", "count": 0, "first": match[1], "last": None})
@@ -143,7 +144,7 @@ def main():
         if tile["chain"] >= len(tile_lengths) or tile["length"] != tile_lengths[tile["chain"]]:
             problems.append(f"chain {chain['index']} takes {tile['length']} flops from tile chain "
                             f"{tile['chain']}, the tile's report gives {tile_lengths}")
-        flops = sum(part["count"] for part in chain["parts"] if part["kind"] == "flops")
+        flops = sum(part["count"] for part in chain["parts"] if part["kind"] == "flops") + len(chain["tail"])
         chain["top_flops"] = flops
         chain["length"] = flops + tile["length"]
         if position < len(top_lengths) and chain["length"] != top_lengths[position]:
@@ -195,6 +196,7 @@ def main():
                 steps.append(f"lockup ``{part['name']}`` on {clock_name(part['net'], drivers, args.clock)}")
         tile = chain["tile"]
         steps.append(f"{plain(tile['inst'])} chain {tile['chain']} ({tile['length']} flops)")
+        steps.extend(f"top flop {literal(name)} on {args.clock}" for name in chain["tail"])
         order_rows.append([str(chain["index"]), ", ".join(steps)])
     order_table = rst_table(["chain", "order from scan in"], order_rows)
 
@@ -225,8 +227,9 @@ def main():
         "",
         f"The top ``zcull`` has {len(chains)} scan chains of mux-D scan flops. Each chain starts at "
         "its ``scan_in`` port with a segment of the top's own flops placed near one tile, enters that "
-        "tile through a lockup latch on ``clk`` and runs through one of the tile's chains to its "
-        f"``scan_out`` port. Chains 2i and 2i+1 pass through tile i ({len(tiles)} tiles, "
+        "tile through a lockup latch on ``clk``, runs through one of the tile's chains and ends on "
+        "one more flop of the top, which drives its ``scan_out`` port and gives it a whole shift "
+        f"cycle. Chains 2i and 2i+1 pass through tile i ({len(tiles)} tiles, "
         f"{len(tile_lengths)} chains each). The longest chain holds {longest} flops, so a full load "
         f"or unload takes {longest} shift cycles.",
         "",

@@ -83,14 +83,19 @@ reason = "test_mode changes only while clk is stopped, and every mode holds it b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
-reason = "the scan flip-flops, lockup latches and chains are inserted and stitched in the layout"
+reason = "the scan flip-flops, lockup latches and chains are inserted and stitched in the layout, which rewires each tile's scan_in from the top's scan_in port to the lockup latch ahead of the tile"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where the scan chains pass into the tiles and between clk and axi_clk flip-flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "tm_req_addr[0]", "tm_req_addr[1]", "tm_req_addr[2]", "tm_req_addr[3]", "tm_req_addr[4]"]
+reason = "the slave answers every access OKAY, and tile memory is addressed in whole 32-byte records, so the low five address bits are 0"
 
 [[allow]]
 what = "unread_input"
