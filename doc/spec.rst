@@ -748,57 +748,68 @@ The figures measured so far are:
 ==========================  ===============  ==========================  ==========================
 target                      limit            tile                        top
 ==========================  ===============  ==========================  ==========================
-setup slack                 0 or more        +21 ps at sign-off          -15.5 ps at placement,
-                                                                         +1.0 ps after the clock
-                                                                         tree (top_route_6)
-hold slack                  0 or more        +8 ps at sign-off           +6.1 ps (top_route_6)
-SLVT share                  at most 25%      7.0%                        6.4% (top_route_6)
-hold buffers                under 7% of      1.1%                        1.56% (top_route_6)
+setup slack                 0 or more        +21 ps at sign-off          -11.6 ps at sign-off
+                                                                         (top_signoff_2)
+hold slack                  0 or more        +8 ps at sign-off           met at sign-off
+SLVT share                  at most 25%      7.0%                        10.8%, 8.3% over the chip
+hold buffers                under 7% of      1.1%                        2.9%, 1.7% over the chip
                             cell area
-utilization                 72% (tile)       73.6%                       77.3% of the core
-static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  2.10% VDD, 1.90% VSS at
-                            2.0% top                                     74 mW a tile (top_route_6)
+utilization                 72% (tile)       73.6%                       78.1% of the core
+static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  within 2.0% at sign-off
+                            2.0% top
 chain balance               within 2%                                    0.02%
 record loop                 10 cycles        8 cycles
 throughput                  99 or more       99.9 (workload run)
-power                                        20.5 mW in the workload
+power                                        20.1 mW in the workload
 ==========================  ===============  ==========================  ==========================
 
-The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS, and its other
-figures from tile_final_3 and its placed layout. The floorplan check accepts a utilization within
-two points of 72%. The top's figures are estimates on placed or clock-tree layouts without routed
-wires, and its timing at the SRAM pins rests on the typical-only Liberty. The first clock tree run
-(top_cts_4, -215 ps) missed on the recovery paths of ``rst_n`` and on RTL paths from ``rst_n``
-through the test-mode reset bypass, from ``sc_ready`` and from ``tm_req_ready``. The constraints
-now time ``rst_n`` from the clock's source edge, and the RTL registers those inputs and makes the
-bypass one fixed cell, so top_route_6 meets after the clock tree. Its IR figure rests on a tile
-power of 74 mW from a flat activity of 0.25, where the tile's sign-off workload gives 20.5 mW.
+The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS. The top's
+figures come from its final layout (top_eco_8) and its sign-off run top_signoff_2, and those that
+rest on the SRAM's typical-only Liberty are estimates. The target checks measure the SLVT share,
+hold-buffer area, chain balance, utilization and channels on the final layouts of both levels.
+
+The top misses setup by 11.6 ps on three endpoints, from the read pointer of record path 0's
+port slots to its read register, which selects 182 bits. The flow's own extraction gave the same
+path a positive slack, so the ECO did not see it. A copy of the pointer for each quarter of the
+bits would take the select's fanout off the path. Sixteen pins exceed the slew limit of 320 ps
+at the slow corner (514 ps at worst), on nets that detour through the north-west corner of the
+port strip behind small repair buffers. Stronger drivers put in by the ECO mended them but
+routed other nets slower (top_eco_trial_slew), so they stay open.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
+joined to the top's at the pins, in each mode at the slow and fast corners. On top_eco_8 it gives
+the same worst setup path as the top's sign-off (-11.6 ps, func and the at-speed modes at the
+slow corner), and hold at the fast corner is met. The crossings between tile and top meet setup
+with 27 ps to spare on ``upd_valid`` and ``upd_pos``, where the first flat run (on top_eco_2)
+had found 196 ps missing. That miss came from the tile's timing views, which had been written
+without the tile's parasitics and so left out its clock tree and port wires, and from the top's
+issue decision, which loaded the 182 head register enables. Both are mended.
 
 Status
 ------
 
-The tile is complete and signed off. The top has been taken through placement and its clock
-tree, and does not route yet (see Floorplan).
+The tile is complete and signed off. The top is routed, extracted and merged to GDS, and its
+sign-off run fails on the items in the project's pending list.
+
+The RTL is frozen at commit f9dac11. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 =================================================  =================================================
 step                                               state
 =================================================  =================================================
 record path models                                 every run gives its expected result
-testbench on the RTL                               every run passed in the tile's sign-off run
-tile layout, extraction and views                  done (tile_final_3, and the rebuild for
-                                                   sign-off)
+testbench on the RTL                               every run passes, with coverage and mutants
+tile layout, extraction and views                  done; views written from the final parasitics
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
-top synthesis, floorplan, placement, chains and    done (top_route_6: setup +1.0 ps and hold
-                                                   +6.1 ps after the clock tree)
-clock tree
-top early sign-off                                 passes on the placed layout
-top static IR drop                                 run on the placed layout, see Budgets
-top equivalence and scan shift simulation          pass on the clock-tree netlist, 16 chains
-top detailed routing                               no violation (top_route_8); setup -217 ps and
-                                                   hold -62 ps on global-route parasitics
-top final stage, extraction and views              not run
-top sign-off                                       not run
-flat timing across both levels                     not run
-BIST and the testbench on the routed netlist       not run
+top layout to GDS                                  done (top_eco_8), with an ECO stage on the
+                                                   extracted routes
+top sign-off                                       fails: setup by 11.6 ps, slew on 16 pins, and
+                                                   equivalence at the tiles' scan inputs (a limit
+                                                   of the sign-off command)
+top equivalence, scan shift and BIST simulation    pass on the final netlist
+flat timing across both levels                     run; setup -11.6 ps at the slow corner
 =================================================  =================================================

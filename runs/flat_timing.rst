@@ -33,8 +33,8 @@ each level with ``-path``  -520.3 ps     -104,973 ps   6,184 drivers
 stitched                   -530.9 ps     -181,607 ps   0
 =========================  ============  ============  ================
 
-Results
--------
+Results on top_eco_2 (top_flat_2)
+---------------------------------
 
 =======  ======  =========  ============  ========  ========  ==========
 mode     corner  setup WNS  setup TNS     hold WNS  hold TNS  session
@@ -104,3 +104,36 @@ more pins of one tile shows only its worst eight. A latch launching is counted a
 Coupling capacitance is grounded. The run times the constraints as they stand in the work tree,
 and one attempt failed while they were being edited. The sessions read them after the edit that
 holds ``scan_in`` in func mode, and the top's sign-off before it.
+
+Results on top_eco_8 (top_flat_8)
+---------------------------------
+
+The first run found 196 ps missing on every tile's ``upd_pos`` and ``upd_valid`` into the top's
+port registers, against 1.8 ps in the top's own sign-off. Two causes stood behind it. The tile's
+timing views had been written after an extraction that the timer never read, so their clock to
+output arcs left out the tile's clock tree and port wires (207 ps where the views written from the
+final parasitics give 409 ps, on ``upd_pos[2]`` at the slow corner). And the top's issue decision,
+which those pins feed, drove the enables of 182 head registers. The views are now written from the
+final SPEF, and the port slots move only a pointer at issue.
+
+On the final layout top_eco_8, with the top's and the tile's sign-off outputs (run top_signoff_2
+for the top), two sessions side by side at two threads each:
+
+=======  ======  =========  ==========  ========  ========  ==========
+mode     corner  setup WNS  setup TNS   hold WNS  hold TNS  session
+=======  ======  =========  ==========  ========  ========  ==========
+func     slow    -11.58     -14.61      19.62     0         549 s
+func     fast    137.59     0           3.16      0         560 s
+shift    slow    423.40     0           19.62     0         483 s
+shift    fast    568.18     0           3.16      0         484 s
+capture  slow    -11.58     -14.61      19.62     0         535 s
+capture  fast    137.59     0           3.16      0         532 s
+bist     slow    -11.58     -14.61      19.62     0         542 s
+bist     fast    137.59     0           3.16      0         558 s
+=======  ======  =========  ==========  ========  ========  ==========
+
+The worst setup path is inside the top, the same as in the top's sign-off: record path 0's read
+pointer into its 182-bit read register. Every crossing between tile and top meets setup, with 27 ps
+to spare on ``upd_valid`` and ``upd_pos`` at the slow corner. Every session also failed on nine
+warnings of its own annotation step, which looked up the net of each constant output port and
+found none. The step now skips a driver without a net; that change was not run again in full.

@@ -43,3 +43,5 @@ top_eco_6,worktree (port slots under pointers; tile views from the final parasit
 top_eco_7,worktree (top_eco_6 with hold buffers taken off late paths before the repair: 656),eco,-34.1,-142.2,6.9,,0,15722.1,107395
 top_eco_8,worktree (as top_eco_7 with a second round),eco,-0.1,-0.1,6.9,,0,15726.0,107439
 top_eco_trial_margin,worktree (top_eco_8 with the ECO aiming 15 ps past zero; taken back),final,-55.5,-110.0,6.9,,,15726.5,107453
+top_eco_trial_slew,worktree (top_eco_8 with drivers of nets over the slew limit swapped to the strongest buffer; taken back),final,-100.0,-456.9,6.9,,,15728.9,107455
+top_final_8,171a68b (top_eco_8 with fill; GDS merged with the tiles),final,-0.3,-0.5,6.9,,0,15726.0,107439

@@ -26,6 +26,14 @@ top_route_11b         chains end on a top flop, scan_out and scan_in        -84.
                       bounded by the shift budget
 top_eco_3a            one ECO round on top_route_11b                        -9.6 ps     +5.9 ps
 top_eco_3b            a second round sizing all cells again                 -63.3 ps    +5.9 ps
+top_eco_4             a second round on failing paths' cells alone          -36.2 ps    +5.9 ps
+top_eco_5             and hold mended only where it fails                   -19.7 ps    +6.0 ps
+top_eco_6             port slots under pointers, tile views from the        -24.3 ps    +6.9 ps
+                      final parasitics (one round)
+top_eco_7             hold buffers taken off late paths first               -34.1 ps    +6.9 ps
+top_eco_8             and a second round                                    -0.06 ps    +6.9 ps
+trial                 the ECO aiming 15 ps past zero                        -55.5 ps    +6.9 ps
+trial                 stronger drivers on nets over the slew limit          -100.0 ps   +6.9 ps
 ====================  ====================================================  ==========  =========
 
 Causes and fixes
@@ -71,11 +79,45 @@ its port from the tile's lockup latch in half a shift cycle (428 ps short). scan
 only in shift mode, so the at-speed modes hold it at 0, and each chain now ends on the last
 flop of its top segment, which gives the port a whole shift cycle.
 
-A second ECO round that sized all cells again lost 54 ps (top_eco_3b). Rounds after the
-first now change the cells of failing paths alone.
+Second ECO rounds lost time three times over (top_eco_3b, top_eco_4, top_eco_5), because the
+nets that they routed again came out slower than their estimates. The flat timing run then
+showed that the tile's views had been 190 ps optimistic on its outputs, and that the top's issue
+decision drove 182 register enables; the views and the port slots were mended (see the flat
+timing record), which left the top at -76 ps before its ECO (top_eco_6).
+
+The last cause was the ECO's own history. Seven hold buffers from the clock-tree and route
+stages sat on a rasterizer input whose extracted hold had 78 ps to spare:
+
+::
+
+  hold60061/Y  hold60062/Y  hold55041/Y  hold55042/Y  hold55043/Y  hold61450/Y  hold62715/Y
+  input42662/Y  _097969_/Y  slot_data[171]/D         setup -24.3 ps, hold +78.2 ps
+
+Each ECO round now takes the hold buffers off the paths that miss setup before it repairs, and
+hold repair puts back what the extracted routes need. The first round took 656 of them off, and
+the second took the top from -34 ps to -0.06 ps on the flow's extraction (top_eco_8). A run that
+aimed 15 ps past zero, and one that gave the drivers of nets over the slew limit the strongest
+buffer, both routed other nets slower and were taken back.
+
+Sign-off
+--------
+
+The top's sign-off run on top_eco_8 (top_signoff_2) met hold in every mode and setup in shift
+mode, and missed setup by 11.6 ps at the slow corner on three endpoints:
+
+::
+
+  fail setup/func/SS: -0.011579 ns (at least 0), g_path[0].u_record_path.u_port.read_slot$_DFFE_PP_/QN
+       to g_path[0].u_record_path.read_block[165]$_DFF_P_/D; 3 of 46083 endpoints miss
+  fail slew/func/SS: 16 pins over; worst rebuffer8746/A 0.514 ns (at most 0.32)
+
+The flow's extraction saw that path as met, so the ECO left it. The slew misses lie on nets that
+detour through the north-west corner of the north port strip.
 
 Not checked
 -----------
 
 The flow's figures use one extraction for both corners, as sign-off does. Flat timing across
-the levels is recorded separately.
+the levels is recorded separately. Each ECO run is deterministic at 8 threads, but a small change
+to what it routes again moves the result by tens of picoseconds either way, so the figures above
+rank the changes less firmly than their differences suggest.

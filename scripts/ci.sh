@@ -16,7 +16,7 @@ step() {
 }
 
 # tile: full flow to its routed layout and views
-step make BLOCK=zcull_tile route views check early
+step make BLOCK=zcull_tile route final views check early
 step python3 scripts/check_stage.py zcull_tile route
 step make BLOCK=zcull_tile equiv scan-sim
 

@@ -91,8 +91,10 @@ foreach line [split $text \n] {
     }
     set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
     set boundary -1
-    foreach tile $tiles {
-      set boundary [expr {max($boundary, [lsearch -regexp [names [get_pins -quiet -of_objects $net]] "^$tile/\[^/\]+\$"])}]
+    if {$net ne ""} {
+      foreach tile $tiles {
+        set boundary [expr {max($boundary, [lsearch -regexp [names [get_pins -quiet -of_objects $net]] "^$tile/\[^/\]+\$"])}]
+      }
     }
     if {$driver eq ""} {
       incr counts($section)

@@ -83,9 +83,9 @@ reason = "test_mode changes only while clk is stopped, and every mode holds it b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops, lockup latches and chains are inserted and stitched in the layout, which rewires each tile's scan_in from the top's scan_in port to the lockup latch ahead of the tile"
+reason = "the scan flip-flops, lockup latches and chains are inserted and stitched in the layout"
 
 [[allow]]
 what = "latch"

@@ -9,15 +9,24 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull.png" width="360" alt="routed zcull"> <img src="doc/images/zcull_tile.png" width="180" alt="routed zcull_tile">
 
-The routed top (368 x 267 um, run `top_route_8`: eight tiles around the SRAM spine) and the
+The final top (368 x 267 um, layout `top_eco_8`: eight tiles around the SRAM spine) and the
 routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
 
 The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
-the files of commit 0974c36; its RTL is unchanged since commit 1570e1c). The top `zcull` is routed with no router
-violation, but misses setup by 217 ps and hold by 62 ps on its rasterizer input paths, and has
-no final stage, GDS, views or sign-off run yet. Every open item stands in `signoff/pending` and below.
+the files of commit 0974c36; its RTL is unchanged since commit 1570e1c, and its timing views were
+written again from its final parasitics in commit 5635d6d). The top `zcull` is routed, extracted
+and merged to GDS, but its sign-off run `top_signoff_2` fails on three items: setup by 11.6 ps on
+three endpoints, slew on 16 pins, and equivalence at the tiles' scan inputs, which the sign-off
+command cannot be told about (a tool limit, see below). Every open item stands in
+`signoff/pending` and below.
+
+The RTL is frozen at commit f9dac11. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+Figures of the top come from the layout `top_eco_8`, built from the files of commit 171a68b, and
+its sign-off run `top_signoff_2`; the tile's from its sign-off run.
 
 What is closed:
 
@@ -27,32 +36,37 @@ What is closed:
   throughput 99.9%; coverage and mutants pass at both levels;
 - the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
   and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
-- the top's floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree
-  (setup and hold met) and detailed routing with no violation, its equivalence with the RTL, and
-  the X check after reset.
+- the top: floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree,
+  routing with no router violation, an ECO stage on the extracted routes, fill and GDS;
+  at sign-off hold in every mode, shift-mode setup, crossings, LVS, IR drop, power, structure,
+  bench and coverage pass;
+- the project's own checks on the final layouts: scan shift through all 16 chains and BIST
+  through the TAP on the routed netlist, equivalence of the routed netlist with the RTL, no
+  unknown control output after reset, and the targets that the sign-off command does not
+  measure (SLVT share, hold-buffer area, chain balance, utilization, channels).
 
-What is open, each with its figure in `signoff/pending`: the routed top's timing (the ECO stage
-is not written), its final stage, GDS, views and sign-off in the four modes, flat timing across
-the levels, BIST on the routed netlist, and its IR drop (the router's estimate is 2.36% on VDD
-against the 2.0% share at a pessimistic tile power). `runs/top_spine_routing.rst` records how
-the top came to route. The plan's cell estimates were not met in either direction: the
-tile has 22,889 cells against 36,000, the top about 66,000 against 30,000.
+What is open, each with its figure in `signoff/pending`: setup of the top at the slow corner
+(-11.6 ps, the read pointer of record path 0's port slots into its 182-bit read register, which
+the flow's own extraction saw as met), 16 pins over the 320 ps slew limit (514 ps at worst, nets
+that detour through the north-west corner of the port strip), flat timing across the levels
+(the same -11.6 ps path), and the sign-off's equivalence at the tiles' `scan_in` pins, which the
+chains rewire and which `[[inserted]]` cannot name (`tool:`; the project's own equivalence
+check, which leaves those pins free, passes on the final netlist). `runs/top_timing_closure.rst`
+records how the top's timing came from -217 ps to -11.6 ps.
 
 ## Targets and results
 
-Tile figures are from that sign-off run; top figures from run `top_route_8` in
-`runs/runs.csv` (estimates on global-route parasitics; those that rest on
-the SRAM's typical-only Liberty are estimates too).
-
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.2 ps after the clock tree, -217 ps routed (open) |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +6.0 ps after the clock tree, -62 ps routed (open) |
-| SLVT share | at most 25% | 7.0% | 11.3% routed |
-| hold buffers | under 7% of cell area | 1.1% | 3.6% routed |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | 2.36% VDD, 1.97% VSS at 74 mW a tile (open) |
-| scan chains | 16, within 2% | 2 of 3,290 | 4,538 to 4,539 flops; shift passes at the clock-tree stage of top_route_6 |
-| BIST | passes on the routed netlist | | passes in RTL simulation; routed netlist open |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | -11.6 ps (top_signoff_2; open) |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | met (top_signoff_2) |
+| slew | 320 ps | met | 16 pins over, 514 ps at worst (open) |
+| flat timing across the levels | 0 or more | | setup -11.6 ps, hold met (top_flat_8; open) |
+| SLVT share | at most 25% | 7.0% | 10.8%, 8.3% over the chip |
+| hold buffers | under 7% of cell area | 1.1% | 2.9%, 1.7% over the chip |
+| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_2) |
+| scan chains | 16, within 2% | 2 of 3,290 | 4,539 to 4,540 flops (0.02%); shift passes on the final netlist |
+| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`) |
 | throughput | 99% or more | | 99.9% (workload run) |
 | record loop | at most 10 cycles | | 8 cycles |
 | tile utilization | 72% | 73.6% routed | |
@@ -77,9 +91,13 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
+| `make bist-sim`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
+| `make targets-test`, `make flat-timing-test` | those checks on bad inputs, where they must fail |
+| `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
-Stages are `synth floorplan scan place cts route final views`; each saves a database under
+Stages are `synth floorplan scan place cts route eco final views` (the ECO stage at the top
+only); each saves a database under
 `build/BLOCK/STAGE/` and reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
 
@@ -90,12 +108,12 @@ link to a cache folder.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `lib/` (SRAM, clock gate, synchronizer and fixed buffer wrappers) |
 | `models/` | the simulation model of the 64x64 register file macro |
 | `tb/` | the self-checking testbench and reference model |
-| `tests/` | the X check and scan shift benches |
+| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target and flat timing checks |
 | `model/` | Murphi models of the record path |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
 | `tools/` | tool command lines, synthesis script, hooks and versions |
-| `scripts/` | the SRAM Liberty copy, floorplan and Vt checks, GDS merge, layout picture |
+| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, chain table, GDS merge, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes, and the chain and BIST instruction tables |
 | `runs/` | the run table and the records of runs that decided something |
