@@ -333,8 +333,52 @@ proc next_flop {net} {
   return ""
 }
 # Top chains: from scan_in through the top's flops and lockup latches into a tile's scan_in,
-# then the tile's own chain (its length from the tile's placed layout) and from the tile's
-# scan_out, through repeaters, to the chain's scan_out.
+# then the tile's own chain (its length from the tile's placed layout), the top's flops after
+# it, and through repeaters and the gate with the scan enable to the chain's scan_out.
+proc from_port {net port} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc is_scan_gate {inst} {
+  global scan_enable
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {[llength $inputs] != 2} {
+    return 0
+  }
+  foreach net $inputs {
+    if {[from_port $net $scan_enable]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc reaches_port {net port} {
   set nets [list $net]
   set seen {}
@@ -350,7 +394,7 @@ proc reaches_port {net port} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      if {[$iterm isInputSignal] && ([is_repeater [$iterm getInst]] || [is_scan_gate [$iterm getInst]])} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]
@@ -395,11 +439,21 @@ if {[info exists scan_chain_count]} {
       lappend lengths $length
       continue
     }
-    set out_net [[[$into getInst] findITerm "scan_out\[$part\]"] getNet]
-    if {![reaches_port $out_net "scan_out\[$chain\]"]} {
-      lappend broken "chain $chain: [[$into getInst] getName] scan_out\[$part\] does not reach scan_out\[$chain\]"
+    set net [[[$into getInst] findITerm "scan_out\[$part\]"] getNet]
+    set tail 0
+    while {$net ne "NULL"} {
+      set next [next_flop $net]
+      if {$next eq "" || [string match *dbITerm* $next]} {
+        break
+      }
+      incr tail
+      set net [[$next findITerm QN] getNet]
     }
-    lappend lengths [expr {$length + [lindex $tile_lengths $part]}]
+    incr chained $tail
+    if {![reaches_port $net "scan_out\[$chain\]"]} {
+      lappend broken "chain $chain: [[$into getInst] getName] scan_out\[$part\] and $tail flops after it do not reach scan_out\[$chain\]"
+    }
+    lappend lengths [expr {$length + $tail + [lindex $tile_lengths $part]}]
   }
   set flops 0
   foreach inst [$db_block getInsts] {
