@@ -748,13 +748,13 @@ The figures measured so far are:
 ==========================  ===============  ==========================  ==========================
 target                      limit            tile                        top
 ==========================  ===============  ==========================  ==========================
-setup slack                 0 or more        +21 ps at sign-off          -11.6 ps at sign-off
-                                                                         (top_signoff_2)
+setup slack                 0 or more        +21 ps at sign-off          met at sign-off
+                                                                         (top_signoff_3)
 hold slack                  0 or more        +8 ps at sign-off           met at sign-off
-SLVT share                  at most 25%      7.0%                        10.8%, 8.3% over the chip
-hold buffers                under 7% of      1.1%                        2.9%, 1.7% over the chip
+SLVT share                  at most 25%      7.0%                        15.2%, 9.9% over the chip
+hold buffers                under 7% of      1.1%                        2.7%, 1.6% over the chip
                             cell area
-utilization                 72% (tile)       73.6%                       78.1% of the core
+utilization                 72% (tile)       73.6%                       78.5% of the core
 static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  within 2.0% at sign-off
                             2.0% top
 chain balance               within 2%                                    0.02%
@@ -764,38 +764,38 @@ power                                        20.1 mW in the workload
 ==========================  ===============  ==========================  ==========================
 
 The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS. The top's
-figures come from its final layout (top_eco_8) and its sign-off run top_signoff_2, and those that
+figures come from its final layout (top_final_9) and its sign-off run top_signoff_3, and those that
 rest on the SRAM's typical-only Liberty are estimates. The target checks measure the SLVT share,
 hold-buffer area, chain balance, utilization and channels on the final layouts of both levels.
 
-The top misses setup by 11.6 ps on three endpoints, from the read pointer of record path 0's
-port slots to its read register, which selects 182 bits. The flow's own extraction gave the same
-path a positive slack, so the ECO did not see it. A copy of the pointer for each quarter of the
-bits would take the select's fanout off the path. Sixteen pins exceed the slew limit of 320 ps
-at the slow corner (514 ps at worst), on nets that detour through the north-west corner of the
-port strip behind small repair buffers. Stronger drivers put in by the ECO mended them but
-routed other nets slower (top_eco_trial_slew), so they stay open.
+The first sign-off run of the routed top (top_signoff_2) missed setup by 11.6 ps on three
+endpoints, from the read pointer of record path 0's port slots to its read register, which
+selects 182 bits. Each quarter of those bits now has its own copy of the pointer and of the
+slots' free flags, and the next layout met setup and hold in every mode (top_signoff_3). One pin
+there exceeds the slew limit of 320 ps at the slow corner (323.2 ps), on a net that detours
+through a corner of the port strip, and two input ports lost their port buffers to the ECO's
+repair.
 
 Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. On top_eco_8 it gives
-the same worst setup path as the top's sign-off (-11.6 ps, func and the at-speed modes at the
-slow corner), and hold at the fast corner is met. The crossings between tile and top meet setup
-with 27 ps to spare on ``upd_valid`` and ``upd_pos``, where the first flat run (on top_eco_2)
-had found 196 ps missing. That miss came from the tile's timing views, which had been written
+joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_9 the
+func mode meets setup with 16.5 ps and hold with 1.2 ps, where the first flat run (on top_eco_2)
+had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The run still fails on
+warnings of its own annotation step. That miss came from the tile's timing views, which had been written
 without the tile's parasitics and so left out its clock tree and port wires, and from the top's
 issue decision, which loaded the 182 head register enables. Both are mended.
 
 Status
 ------
 
-The tile is complete and signed off. The top is routed, extracted and merged to GDS, and its
-sign-off run fails on the items in the project's pending list.
+The tile is complete and signed off. The top is routed, extracted and merged to GDS, meets setup
+and hold at sign-off, and its sign-off run fails on the items in the project's pending list.
 
-The RTL is frozen at commit f9dac11. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+RTL freeze was declared at commit f9dac11, and one change followed for a setup miss of the top's
+sign-off run (commit 0a67f4a), where the RTL is now frozen. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 =================================================  =================================================
 step                                               state
@@ -805,11 +805,13 @@ testbench on the RTL                               every run passes, with covera
 tile layout, extraction and views                  done; views written from the final parasitics
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
-top layout to GDS                                  done (top_eco_8), with an ECO stage on the
+top layout to GDS                                  done (top_final_9), with an ECO stage on the
                                                    extracted routes
-top sign-off                                       fails: setup by 11.6 ps, slew on 16 pins, and
-                                                   equivalence at the tiles' scan inputs (a limit
-                                                   of the sign-off command)
+top sign-off                                       setup and hold met; fails on one slew pin,
+                                                   two port buffers, and equivalence at the
+                                                   tiles' scan inputs (a limit of the sign-off
+                                                   command)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
-flat timing across both levels                     run; setup -11.6 ps at the slow corner
+flat timing across both levels                     meets in func; the run fails on its own
+                                                   warnings
 =================================================  =================================================

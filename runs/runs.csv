@@ -45,3 +45,6 @@ top_eco_8,worktree (as top_eco_7 with a second round),eco,-0.1,-0.1,6.9,,0,15726
 top_eco_trial_margin,worktree (top_eco_8 with the ECO aiming 15 ps past zero; taken back),final,-55.5,-110.0,6.9,,,15726.5,107453
 top_eco_trial_slew,worktree (top_eco_8 with drivers of nets over the slew limit swapped to the strongest buffer; taken back),final,-100.0,-456.9,6.9,,,15728.9,107455
 top_final_8,171a68b (top_eco_8 with fill; GDS merged with the tiles),final,-0.3,-0.5,6.9,,0,15726.0,107439
+top_route_12,0a67f4a (port slots with a copy of the read pointer and the free flags for each quarter of the bits),route,-33.3,-33.4,7.1,21749,0,16097.9,110467
+top_eco_9,0a67f4a (as top_route_12; two ECO rounds: -3.7 ps before them),eco,0.6,0,8.1,,0,16123.8,110835
+top_final_9,0a67f4a (top_eco_9 with fill; GDS merged with the tiles),final,0.3,0,8.1,,0,16123.8,110835

@@ -3,7 +3,7 @@ Top timing closure
 
 After top_route_8 the top routed with no violation but missed setup by 217 ps and hold by
 62 ps on global-route parasitics. This record follows the runs from there to the layout that
-the sign-off run of the top judged. Figures are the flow's own, at the slow corner for setup
+met setup and hold in the top's sign-off run (top_final_9, run top_signoff_3). Figures are the flow's own, at the slow corner for setup
 and the fast corner for hold; the ECO rows are on extracted parasitics.
 
 Runs
@@ -34,6 +34,8 @@ top_eco_7             hold buffers taken off late paths first               -34.
 top_eco_8             and a second round                                    -0.06 ps    +6.9 ps
 trial                 the ECO aiming 15 ps past zero                        -55.5 ps    +6.9 ps
 trial                 stronger drivers on nets over the slew limit          -100.0 ps   +6.9 ps
+top_eco_9             a copy of the slots' read pointer and free flags      +0.6 ps     +8.1 ps
+                      for each quarter of the bits (RTL, commit 0a67f4a)
 ====================  ====================================================  ==========  =========
 
 Causes and fixes
@@ -113,6 +115,23 @@ mode, and missed setup by 11.6 ps at the slow corner on three endpoints:
 
 The flow's extraction saw that path as met, so the ECO left it. The slew misses lie on nets that
 detour through the north-west corner of the north port strip.
+
+The read pointer selected all 182 bits of the slots, and the free flags enabled them. Each
+quarter of the bits now has its own copy of both (commit 0a67f4a), and every bench run still
+passes with the same 7,604 workload cycles. On the new layout the extracted routes missed by only
+3.7 ps before the ECO, and the ECO met setup (top_eco_9, +0.6 ps). The top's sign-off run on it
+(top_signoff_3) met setup and hold in all four modes at every corner:
+
+::
+
+  PASS  slack        84 of 84 items passed, 1846 s
+  FAIL  electrical   20 of 25 items passed, 1838 s
+        fail slew/func/SS: 1 pins over; worst rebuffer1098/A 0.3232 ns (at most 0.32)
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: axi_clk_en, rast_z0[31]
+
+The ECO's setup repair had taken out the port buffers of those two inputs. Holding the port
+buffers through the ECO is the fix; it was not run, because any change to what the ECO routes
+again draws its timing anew.
 
 Not checked
 -----------

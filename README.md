@@ -9,7 +9,7 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull.png" width="360" alt="routed zcull"> <img src="doc/images/zcull_tile.png" width="180" alt="routed zcull_tile">
 
-The final top (368 x 267 um, layout `top_eco_8`: eight tiles around the SRAM spine) and the
+The final top (368 x 267 um, layout `top_final_9`: eight tiles around the SRAM spine) and the
 routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
@@ -17,16 +17,18 @@ routed tile (80.8 x 81.5 um), drawn by `make picture`.
 The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
 the files of commit 0974c36; its RTL is unchanged since commit 1570e1c, and its timing views were
 written again from its final parasitics in commit 5635d6d). The top `zcull` is routed, extracted
-and merged to GDS, but its sign-off run `top_signoff_2` fails on three items: setup by 11.6 ps on
-three endpoints, slew on 16 pins, and equivalence at the tiles' scan inputs, which the sign-off
-command cannot be told about (a tool limit, see below). Every open item stands in
-`signoff/pending` and below.
+and merged to GDS, and meets setup and hold in every mode at sign-off (run `top_signoff_3`), but
+the run fails on one pin 3 ps over the slew limit, two ports whose buffers the ECO took out, and
+equivalence at the tiles' scan inputs, which the sign-off command cannot be told about (a tool
+limit, see below). Every open item stands in `signoff/pending` and below.
 
-The RTL is frozen at commit f9dac11. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
+setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
+free flags); the RTL is frozen there. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
-Figures of the top come from the layout `top_eco_8`, built from the files of commit 171a68b, and
-its sign-off run `top_signoff_2`; the tile's from its sign-off run.
+Figures of the top come from the layout `top_final_9`, built from the files of commit 0a67f4a,
+and its sign-off run `top_signoff_3`; the tile's from its sign-off run.
 
 What is closed:
 
@@ -37,41 +39,43 @@ What is closed:
 - the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
   and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
 - the top: floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree,
-  routing with no router violation, an ECO stage on the extracted routes, fill and GDS;
-  at sign-off hold in every mode, shift-mode setup, crossings, LVS, IR drop, power, structure,
-  bench and coverage pass;
+  routing with no router violation, an ECO stage on the extracted routes, fill and GDS; at
+  sign-off, setup and hold in all four modes at every corner, crossings, LVS, IR drop, power,
+  structure, bench and coverage pass;
 - the project's own checks on the final layouts: scan shift through all 16 chains and BIST
   through the TAP on the routed netlist, equivalence of the routed netlist with the RTL, no
   unknown control output after reset, and the targets that the sign-off command does not
   measure (SLVT share, hold-buffer area, chain balance, utilization, channels).
 
-What is open, each with its figure in `signoff/pending`: setup of the top at the slow corner
-(-11.6 ps, the read pointer of record path 0's port slots into its 182-bit read register, which
-the flow's own extraction saw as met), 16 pins over the 320 ps slew limit (514 ps at worst, nets
-that detour through the north-west corner of the port strip), flat timing across the levels
-(the same -11.6 ps path), and the sign-off's equivalence at the tiles' `scan_in` pins, which the
-chains rewire and which `[[inserted]]` cannot name (`tool:`; the project's own equivalence
-check, which leaves those pins free, passes on the final netlist). `runs/top_timing_closure.rst`
-records how the top's timing came from -217 ps to -11.6 ps.
+What is open, each with its figure in `signoff/pending`: one pin over the 320 ps slew limit
+(323.2 ps), two input ports (`axi_clk_en`, `rast_z0[31]`) that meet logic without the port
+buffer that the ECO's repair took out, the sign-off's equivalence at the tiles' `scan_in` pins,
+which the chains rewire and which `[[inserted]]` cannot name (`tool:`; the project's own
+equivalence check, which leaves those pins free, passes on the final netlist), and the flat
+timing check, whose figures meet but whose run fails on warnings of its annotation step.
+`runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met.
 
 ## Targets and results
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | -11.6 ps (top_signoff_2; open) |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | met (top_signoff_2) |
-| slew | 320 ps | met | 16 pins over, 514 ps at worst (open) |
-| flat timing across the levels | 0 or more | | setup -11.6 ps, hold met (top_flat_8; open) |
-| SLVT share | at most 25% | 7.0% | 10.8%, 8.3% over the chip |
-| hold buffers | under 7% of cell area | 1.1% | 2.9%, 1.7% over the chip |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_2) |
-| scan chains | 16, within 2% | 2 of 3,290 | 4,539 to 4,540 flops (0.02%); shift passes on the final netlist |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | met (top_signoff_3); +0.3 ps in the flow |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | met (top_signoff_3); +8.1 ps in the flow |
+| slew | 320 ps | met | one pin at 323.2 ps (open) |
+| flat timing across the levels | 0 or more | | setup +16.5 ps, hold +1.2 ps in func (top_flat_9); the run fails on its own warnings (open) |
+| SLVT share | at most 25% | 7.0% | 15.2%, 9.9% over the chip |
+| hold buffers | under 7% of cell area | 1.1% | 2.7%, 1.6% over the chip |
+| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_3) |
+| scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
 | BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`) |
 | throughput | 99% or more | | 99.9% (workload run) |
 | record loop | at most 10 cycles | | 8 cycles |
 | tile utilization | 72% | 73.6% routed | |
 | channels between tiles | at most 8 um | | 7.776 um |
 | detailed routing | no violation | 0 | 0 |
+
+The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and 1.95% on VSS; the
+sign-off's, with each tile at the 20.1 mW of its own workload run, passes.
 
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
