@@ -89,6 +89,10 @@ foreach line [split $text \n] {
       set driver [get_ports -quiet $name]
       set net [get_nets -quiet $name]
     }
+    # a pin without a net comes back as the name NULL
+    if {$net eq "NULL"} {
+      set net ""
+    }
     set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
     set boundary -1
     if {$net ne ""} {
