@@ -170,15 +170,17 @@ netlists                            the routed netlists of the top and the tile
 SPEF                                parasitics of both levels at each corner
 SDC                                 one file per mode: func, shift, capture and bist for the
                                     top, func, shift and capture for the tile
-scan chain table                    the 16 chains with their ports and lengths
-BIST instruction table              the sequence above
+scan chain table                    the 16 chains with their ports, lengths, segments and
+                                    order (Scan chains)
+BIST instruction table              the TAP instructions, the run sequence and the status
+                                    bits (BIST and TAP instructions)
 ==================================  ========================================================
 
 The Makefile builds every view from a clean checkout. The tile's GDS, abstract, Liberty,
 netlist and SPEF come from its signed-off layout, and the SDC files of both levels are in the
-checkout. The top's GDS, netlist and SPEF will follow its routing, which has not been completed,
-and the scan chain table is written by its placement. The BIST instruction table is the sequence
-given above.
+checkout. The top's GDS, netlist and SPEF come from its final stage (``make final
+BLOCK=zcull``), whose layout has not yet passed its sign-off. The scan chain table is generated
+from the placement reports (``make chain-table``).
 
 The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
 corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is

@@ -9,8 +9,8 @@ missed and on any input that cannot be read in full.
 
 The script was first written against the tile's final layout and a copy of the top's routed
 DEF of top_route_8. The figures below are from the final layouts of both levels: the tile's
-sign-off layout and the top's final stage after its ECO (top_eco_2). Every figure that the
-flow also reports agrees with the final summaries of the two levels.
+sign-off layout and the top's final layout top_final_9. Every figure that the flow also reports
+agrees with the final summaries of the two levels.
 
 Results
 -------
@@ -18,8 +18,8 @@ Results
 ==================  ====================  ========  ========  ========
 target              limit                 tile      top       chip
 ==================  ====================  ========  ========  ========
-SLVT share          at most 25% of cells  7.03%     10.25%    8.17%
-hold-buffer area    under 7%              1.13%     2.99%     1.69%
+SLVT share          at most 25% of cells  7.03%     15.16%    9.89%
+hold-buffer area    under 7%              1.13%     2.71%     1.61%
 chain balance       within 2%                       0.02%
 utilization         72% +- 2 points       73.57%
 channels            at most 8 um                    7.776 um
@@ -28,12 +28,12 @@ channels            at most 8 um                    7.776 um
 ::
 
   PASS slvt_tile          7.03% SLVT of 25593 cells (limit 25%)
-  PASS slvt_top           10.25% SLVT of 111969 cells (limit 25%)
-  PASS slvt_chip          8.17% SLVT of 316713 cells (limit 25%)
+  PASS slvt_top           15.16% SLVT of 110835 cells (limit 25%)
+  PASS slvt_chip          9.89% SLVT of 315579 cells (limit 25%)
   PASS hold_buffers_tile  1.13% of 4624.8 um2 cell area in hold buffers (limit under 7%)
-  PASS hold_buffers_top   2.99% of 16038.9 um2 cell area in hold buffers (limit under 7%)
-  PASS hold_buffers_chip  1.69% of 53037.5 um2 cell area in hold buffers (limit under 7%)
-  PASS chain_balance      16 chains of 4538 to 4539 flops, shortest 0.02% under the longest (limit 2%), all 72621 scan flops
+  PASS hold_buffers_top   2.71% of 16123.8 um2 cell area in hold buffers (limit under 7%)
+  PASS hold_buffers_chip  1.61% of 53122.3 um2 cell area in hold buffers (limit under 7%)
+  PASS chain_balance      16 chains of 4545 to 4546 flops, shortest 0.02% under the longest (limit 2%), all 72733 scan flops
   PASS tile_utilization   73.57% of the core in cells and taps (target 72 +- 2 points)
   PASS tile_channels      widest channel 7.776 um (limit 8 um)
   check_targets: all 9 targets met
@@ -80,6 +80,6 @@ tile layout cut short               FAIL, no END DESIGN
 Not checked
 -----------
 
-The top's final layout still misses setup (see the sign-off record), so its SLVT share and
-hold-buffer area may change when timing closes. The chains are not traced on the final layout,
-only counted against it; the scan shift simulation traces them.
+The chains are not traced on the final layout, only counted against it; the scan shift
+simulation traces them. No SDC of the project limits the slew on clock paths, so no check of
+its own measures it; the sign-off's slew check covers every pin against the library limit.
