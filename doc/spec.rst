@@ -378,8 +378,8 @@ insertion delay, so that the port registers on both sides of every crossing betw
 are clocked together within the port-skew limit (about 30 ps of the mean). In top_cts_4 the tree
 has 11 levels and 1,603 buffers. At the slow corner the top's registers see 378 ps on average
 (364 to 397 ps from 5% to 95%), and the tiles' clock pins 264 to 302 ps, ahead of the tile's
-insertion of about 100 ps in its timing view. The skew across the crossings awaits flat timing
-of both levels.
+insertion of about 100 ps in its timing view. Flat timing of the final layout (see Flat timing)
+puts the port registers on the two sides of a crossing up to 60 ps apart at the slow corner.
 
 Resets
 ------
@@ -727,7 +727,7 @@ every port but ``clk``, ``scan_in`` and ``scan_out``  shift           0 to 2.0 n
 The minimum of 0 gives the tile no credit for the top's clock-to-output delay (about 35 ps at the
 fast corner), so the flat timing keeps that much hold margin at every crossing. Even a hold buffer
 on each of the tile's 440 block inputs would cost about 1% of its area. Flat timing across both
-levels checks that the two sides together meet the cycle, and has not been run yet.
+levels checks that the two sides together meet the cycle, and does on the final layout.
 
 The scan chain ends have separate budgets. ``scan_in`` comes from the top's lockup latch,
 which opens on the falling edge of ``clk``, so it arrives up to about 100 ps after the half cycle
@@ -780,10 +780,11 @@ Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_9 the
-func mode meets setup with 16.5 ps and hold with 1.2 ps, where the first flat run (on top_eco_2)
-had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The run still fails on
-warnings of its own annotation step. That miss came from the tile's timing views, which had been written
+joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_9 every
+mode meets setup with 16.5 ps and hold with 1.2 ps to spare (top_flat_9), where the first flat
+run (on top_eco_2) had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The
+port registers on the two sides of a tile pin are up to 60 ps apart at the slow corner, and the
+worst crossing keeps 19.9 ps of setup and 22.1 ps of hold. That miss came from the tile's timing views, which had been written
 without the tile's parasitics and so left out its clock tree and port wires, and from the top's
 issue decision, which loaded the 182 head register enables. Both are mended.
 
@@ -812,6 +813,5 @@ top sign-off                                       setup and hold met; fails on 
                                                    tiles' scan inputs (a limit of the sign-off
                                                    command)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
-flat timing across both levels                     meets in func; the run fails on its own
-                                                   warnings
+flat timing across both levels                     meets in every mode at both corners
 =================================================  =================================================

@@ -137,3 +137,35 @@ pointer into its 182-bit read register. Every crossing between tile and top meet
 to spare on ``upd_valid`` and ``upd_pos`` at the slow corner. Every session also failed on nine
 warnings of its own annotation step, which looked up the net of each constant output port and
 found none. The step now skips a driver without a net; that change was not run again in full.
+
+Results on top_final_9 (top_flat_9)
+-----------------------------------
+
+After the port slots took a copy of their pointer for each quarter of the bits (commit 0a67f4a),
+the final layout top_final_9, with the top's sign-off outputs of run top_signoff_3 and the tile's
+of its own sign-off run, gave PASS in every session, with no fault in any log:
+
+=======  ======  =========  ========  ==========
+mode     corner  setup WNS  hold WNS  session
+=======  ======  =========  ========  ==========
+func     slow    16.5       12.2      542 s
+func     fast    117.2      1.2       516 s
+shift    slow    419.3      12.2      455 s
+shift    fast    565.4      1.2       444 s
+capture  slow    16.5       12.2      522 s
+capture  fast    117.2      1.2       527 s
+bist     slow    16.5       12.2      522 s
+bist     fast    117.2      1.2       517 s
+=======  ======  =========  ========  ==========
+
+Every tile has 769 pins with a register on both sides. Over all modes and tiles, in ps:
+
+======  ==============  ==============  ==========  =========  ===========  ==========
+corner  top insertion   tile insertion  setup skew  hold skew  setup slack  hold slack
+======  ==============  ==============  ==========  =========  ===========  ==========
+slow    370.9 to 468.9  350.2 to 452.9  -60.1       58.7       19.9         83.0
+fast    222.3 to 302.8  214.7 to 292.7  -46.3       38.8       154.3        22.1
+======  ==============  ==============  ==========  =========  ===========  ==========
+
+Insertion is counted from the ``clk`` port, and skew is the capture register's arrival less the
+launch register's. The worst crossing has 19.9 ps of setup and 22.1 ps of hold to spare.
