@@ -1,0 +1,61 @@
+Sign-off runs of the top
+========================
+
+Three whole runs of the sign-off command judged the routed top. The first two were stopped once
+the layout under them had been replaced, after their timing, electrical and most other checks had
+reported; the third ran to its end.
+
+==============  ============  ==================================================================
+run             layout        outcome
+==============  ============  ==================================================================
+top_signoff_1   top_eco_2     setup -612 ps (scan_in in func mode), shift scan_out -428 ps,
+                              removal -6 ps, slew on 7 pins, constant outputs and a reset
+                              crossing not listed; stopped after 2,900 s
+top_signoff_2   top_eco_8     setup -11.6 ps on three endpoints, slew on 16 pins, equivalence at
+                              the tiles' scan inputs; stopped after 3,400 s
+top_signoff_3   top_final_9   see below
+==============  ============  ==================================================================
+
+The first run's timing misses came from the constraints and the chains, not the layout: func
+mode timed ``scan_in`` to the first flop of each chain, shift mode gave each tile's ``scan_out``
+half a cycle to the die's port, and the removal of ``rst_n`` was checked at the bypassed
+synchronizer. The second run's setup miss was record path 0's read pointer, which selected all
+182 bits of the port slots; the RTL now copies it for each quarter of the bits. The top's timing
+record has the layout runs between them.
+
+top_signoff_3
+-------------
+
+::
+
+  PASS  size         2 of 2 items passed, 55 s
+  PASS  placement    4 of 4 items passed, 78 s
+  PASS  structure    7 of 7 items passed, 85 s
+  PASS  design       14 of 14 items passed, 106 s
+  PASS  grid         7 of 7 items passed, 359 s
+  PASS  crossings    14 of 14 items passed, 471 s
+  PASS  bench        16 of 16 items passed, 664 s
+  PASS  macros       11 of 11 items passed, 725 s
+  PASS  lvs          7 of 7 items passed, 825 s
+  PASS  power        4 of 4 items passed, 842 s
+  PASS  ir           2 of 2 items passed, 1372 s
+  PASS  coverage     3 of 3 items passed, 1372 s
+  FAIL  rtl          4 of 6 items passed, 1468 s
+        error registers: 1 of 20149 registers' next states are undecided, with differences
+              elsewhere: g_path[6].u_record_path.ev_hazard
+        fail macros: 16 of 8176 macro inputs differ from the RTL: u_tile7/scan_in[0], ...
+  FAIL  equiv        5 of 6 items passed, 1615 s
+        fail macros: 16 of 8176 macro inputs differ from the synthesised netlist: u_tile7/scan_in[0], ...
+  FAIL  electrical   20 of 25 items passed, 1838 s
+        fail slew/func/SS: 1 pins over; worst rebuffer1098/A 0.3232 ns (at most 0.32)
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: axi_clk_en, rast_z0[31]
+  PASS  slack        84 of 84 items passed, 1846 s
+  PASS  corners      17 of 17 items passed, 1846 s
+  PASS  gatesim      24 of 24 items passed, 2703 s
+  PASS  routing      6 of 6 items passed, 2946 s
+
+The equivalence misses are the tiles' ``scan_in`` pins, which the chains rewire from the top's
+``scan_in`` ports to the lockup latches. The configuration can name inserted ports, not the pins
+of a hardened block, so these stay open as a limit of the command. The RTL check also left one
+register's next state undecided, which it reports with those differences. The project's own
+equivalence check, with those pins left free, proves the same netlist equal to the RTL.

@@ -81,6 +81,20 @@ sign-off's, with each tile at the 20.1 mW of its own workload run, passes.
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
 
+## Known weaknesses
+
+- Four mutants of the top survive the testbench within the sign-off's bar and have no better test
+  yet: a stuck BIST comparator mismatch (the bench cannot reach an SRAM's array to inject a fault;
+  the BIST gate-level bench does, on the netlist), the reset value of the save/restore engine's
+  operation kind, one bit of a counter-clear address, and the test-mode input of the reset bypass
+  (the bench runs no test mode).
+- The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
+  so the top's timing closure rests on one draw (top_eco_9); `runs/top_timing_closure.rst` has the
+  runs that went the other way.
+- The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
+- In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
+  before its first bench run; the same step run again passed.
+
 ## Building
 
 The project needs the machine's installed tools: the sign-off command `signoff`, the ASAP7
