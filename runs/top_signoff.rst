@@ -3,7 +3,7 @@ Sign-off runs of the top
 
 Three whole runs of the sign-off command judged the routed top. The first two were stopped once
 the layout under them had been replaced, after their timing, electrical and most other checks had
-reported; the third ran to its end.
+reported; the third ran to its end in 118 minutes.
 
 ==============  ============  ==================================================================
 run             layout        outcome
@@ -53,9 +53,27 @@ top_signoff_3
   PASS  corners      17 of 17 items passed, 1846 s
   PASS  gatesim      24 of 24 items passed, 2703 s
   PASS  routing      6 of 6 items passed, 2946 s
+  PASS  exceptions   3 of 3 items passed, 6814 s
+  PASS  clocks       41 of 41 items passed, 6815 s
+  PASS  constrained  33 of 33 items passed, 6815 s
+  PASS  sdc          39 of 39 items passed, 6827 s
+  PASS  drc          3 of 3 items passed, 6874 s
+  PASS  mutants      2 of 2 items passed, 7062 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail zcull_tile: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        1 of 1 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for zcull: run once with --record, and commit it
+  SIGNOFF FAIL zcull (not signed off): 24 passed; failed: equiv, rtl, electrical, levels, record
 
 The equivalence misses are the tiles' ``scan_in`` pins, which the chains rewire from the top's
 ``scan_in`` ports to the lockup latches. The configuration can name inserted ports, not the pins
 of a hardened block, so these stay open as a limit of the command. The RTL check also left one
 register's next state undecided, which it reports with those differences. The project's own
 equivalence check, with those pins left free, proves the same netlist equal to the RTL.
+
+The levels and record items come from how the run was set up, not from the layout. The top was
+built in a second checkout of the same commit, which built its own copy of the tile: that
+copy's GDS matched the judged tile in its layout but not in its file, whose stream carries the
+time of writing, and the run was started without --record. Both need the tile's run and the
+top's on one build, as ``make signoff`` does.

@@ -18,9 +18,10 @@ The design is **not signed off**. The tile `zcull_tile` passes the whole sign-of
 the files of commit 0974c36; its RTL is unchanged since commit 1570e1c, and its timing views were
 written again from its final parasitics in commit 5635d6d). The top `zcull` is routed, extracted
 and merged to GDS, and meets setup and hold in every mode at sign-off (run `top_signoff_3`), but
-the run fails on one pin 3 ps over the slew limit, two ports whose buffers the ECO took out, and
+the run fails on one pin 3 ps over the slew limit, two ports whose buffers the ECO took out,
 equivalence at the tiles' scan inputs, which the sign-off command cannot be told about (a tool
-limit, see below). Every open item stands in `signoff/pending` and below.
+limit, see below), and two items of how the run was set up (levels and record, see
+`runs/top_signoff.rst`). Every open item stands in `signoff/pending` and below.
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
@@ -51,9 +52,11 @@ What is closed:
 What is open, each with its figure in `signoff/pending`: one pin over the 320 ps slew limit
 (323.2 ps), two input ports (`axi_clk_en`, `rast_z0[31]`) that meet logic without the port
 buffer that the ECO's repair took out, the sign-off's equivalence at the tiles' `scan_in` pins,
-which the chains rewire and which `[[inserted]]` cannot name (`tool:`; the project's own
-equivalence check, which leaves those pins free, passes on the final netlist).
-`runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met.
+which the chains rewire and which `[[inserted]]` cannot name, with one register that the RTL
+check leaves undecided beside them (`tool:`; the project's own equivalence check, which leaves
+those pins free, proves the final netlist equal to the RTL). `runs/top_timing_closure.rst`
+records how the top's timing came from -217 ps to met, and `runs/top_signoff.rst` the three
+sign-off runs of the top.
 
 ## Targets and results
 
