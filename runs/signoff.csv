@@ -18,7 +18,7 @@ zcull_tile,excepted_endpoints,0
 zcull_tile,exceptions,3
 zcull_tile,hold_slack_ns,0.008064
 zcull_tile,period_ns,0.69
-zcull_tile,power_mw,20.4681
+zcull_tile,power_mw,20.1093
 zcull_tile,setup_slack_ns,0.021137
 zcull_tile,synth_cells,22889
 zcull_tile,timed_endpoints,40454

@@ -77,3 +77,7 @@ built in a second checkout of the same commit, which built its own copy of the t
 copy's GDS matched the judged tile in its layout but not in its file, whose stream carries the
 time of writing, and the run was started without --record. Both need the tile's run and the
 top's on one build, as ``make signoff`` does.
+
+Afterwards the tile's whole sign-off ran again on the tile of the main build (SIGNOFF PASS, with
+--record), and the levels check of the top, run alone against it, passed. The record item needs
+a whole run of the top with --record.

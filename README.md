@@ -15,8 +15,8 @@ routed tile (80.8 x 81.5 um), drawn by `make picture`.
 ## Status
 
 The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
-the files of commit 0974c36; its RTL is unchanged since commit 1570e1c, and its timing views were
-written again from its final parasitics in commit 5635d6d). The top `zcull` is routed, extracted
+the files of commit 2508f44, recorded in `runs/signoff.csv`; its RTL is unchanged since commit
+1570e1c). The top `zcull` is routed, extracted
 and merged to GDS, and meets setup and hold in every mode at sign-off (run `top_signoff_3`), but
 the run fails on one pin 3 ps over the slew limit, two ports whose buffers the ECO took out,
 equivalence at the tiles' scan inputs, which the sign-off command cannot be told about (a tool
