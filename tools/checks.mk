@@ -174,3 +174,9 @@ bist-sim:
 	grep -q '^BIST PASS' $(BIST_DIR)/sim.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "bist-sim: FAIL (log in $(BIST_DIR))"; exit 1; fi; \
 	echo "bist-sim: PASS"
+
+# mutants that the sign-off's analysis leaves undecided, proved equal to the RTL after reset;
+# each list also holds a visible mutant that must be shown different
+.PHONY: mutant-proof
+mutant-proof:
+	bash tools/mutant_proof.sh tests/mutants/cases.txt $(CHECKS)/mutant_proof "$(SLOW_LIBS)" $(CHECK_THREADS)
