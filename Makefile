@@ -128,12 +128,14 @@ place_INPUTS = $(B)/scan/$(BLOCK).odb flow/common/place.tcl flow/common/scan_cha
   $(wildcard flow/$(BLOCK)/scan_chains.tcl)
 cts_INPUTS = $(B)/place/$(BLOCK).odb flow/common/cts.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
 route_INPUTS = $(B)/cts/$(BLOCK).odb flow/common/route.tcl flow/common/reports.tcl
-eco_INPUTS = $(B)/route/$(BLOCK).odb flow/common/eco.tcl flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
+eco_INPUTS = $(B)/route/$(BLOCK).odb flow/common/eco.tcl flow/common/extract.tcl scripts/extract_def.tcl \
+  flow/$(BLOCK)/clock.tcl flow/common/reports.tcl
 # The top repairs its timing on the extracted routes in an ECO stage ahead of the final one.
 zcull_tile_FINAL_FROM := route
 zcull_FINAL_FROM := eco
 export FINAL_FROM := $($(BLOCK)_FINAL_FROM)
-final_INPUTS = $(B)/$(FINAL_FROM)/$(BLOCK).odb flow/common/final.tcl flow/common/reports.tcl
+final_INPUTS = $(B)/$(FINAL_FROM)/$(BLOCK).odb flow/common/final.tcl flow/common/extract.tcl scripts/extract_def.tcl \
+  flow/common/reports.tcl
 PNR_STAGES := floorplan scan place cts route eco final
 
 export NETLIST := $(B)/synth/$(BLOCK).v

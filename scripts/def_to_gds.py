@@ -51,7 +51,10 @@ def main():
     if empty:
         sys.exit("def_to_gds: cells without layout: %s" % ", ".join(sorted(empty)[:20]))
 
-    merged.write(args.out)
+    # no write time in the stream, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print("def_to_gds: wrote %s" % args.out)
 
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/extract.tcl
 source $flow_dir/$block/clock.tcl
 
 set corners {slow fast}
@@ -11,12 +12,9 @@ file mkdir $build_dir/eco
 
 # parasitics of the routed wires; the kit has one set of extraction rules for every corner
 proc extract_routes {spef} {
-  global platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  global corners
+  extract_layout $spef
+  read_extracted $spef $corners
 }
 
 proc net_of_changed {nets inst} {
@@ -29,10 +27,66 @@ proc net_of_changed {nets inst} {
   return $nets
 }
 
+# The router leads a few nets round crowded corners of the port strips, at several times their
+# length, and they then arrive over the slew limit (top_final_10: three pins up to 392 ps at
+# sign-off, 355 ps here). The driver of each pin over the target at the slow corner moves up two
+# drive strengths. The target keeps 40 ps in hand for nets that a later round routes again.
+set slew_target 280
+proc strengthen_slow_drivers {target file} {
+  global db_block
+  report_check_types -max_slew -max_count 200 -digits 1 > $file
+  set drivers {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack] ||
+        $slew <= $target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
+    if {$net eq ""} {
+      error "eco: no net at $pin"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] [list $inst $pin]
+    }
+  }
+  close $stream
+
+  set swapped 0
+  dict for {name entry} $drivers {
+    lassign $entry inst pin
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+x)([0-9]+)(f?)(_ASAP7.*)$} $master -> stem size strength tail]} {
+      continue
+    }
+    # stronger sizes of the same cell and threshold voltage, weakest first
+    set larger {}
+    foreach cell [get_lib_cells -quiet */${stem}*$tail] {
+      set candidate [get_name $cell]
+      if {[regexp "^${stem}(\[0-9\]+)f?${tail}\$" $candidate -> other] && $other > $size} {
+        lappend larger [list $other $candidate]
+      }
+    }
+    set larger [lmap entry [lsort -integer -index 0 [lsort -unique $larger]] {lindex $entry 1}]
+    if {![llength $larger]} {
+      continue
+    }
+    set choice [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    puts "eco: $name from $master to $choice, for $pin"
+    incr swapped
+  }
+  return $swapped
+}
+
 # One round: repair on the extracted routes, legalize the new and resized cells with the rest
 # locked, and route again the nets whose pins were added, swapped or moved.
 proc eco_round {round} {
-  global db_block hold_margin signal_layers route_adjustment report build_dir block
+  global db_block hold_margin signal_layers route_adjustment report build_dir block slew_target
   extract_routes $build_dir/eco/$block.round$round.spef
   puts "eco: round $round before the repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
   report_checks -path_delay max -group_path_count 20 -digits 1 > $report/setup_round$round.rpt
@@ -77,6 +131,9 @@ proc eco_round {round} {
     remove_buffers {*}[dict keys $late]
   }
   puts "eco: round $round, [dict size $late] hold buffers taken off late paths"
+
+  set stronger [strengthen_slow_drivers $slew_target $report/slew_round$round.rpt]
+  puts "eco: round $round, $stronger drivers of slow nets made stronger"
 
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/extract.tcl
 
 set corners {slow fast}
 open_stage $::env(FINAL_FROM) $corners
@@ -15,11 +16,8 @@ save_stage final
 write_verilog $build_dir/final/$block.v
 
 # the kit has one set of extraction rules, so every corner reads the same parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/$block.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final/$block.spef
-}
+extract_layout $build_dir/final/$block.spef
+read_extracted $build_dir/final/$block.spef $corners
 report_stage final
 check_antennas -report_file $report/antenna.rpt
 run_hook report $report

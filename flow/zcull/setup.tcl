@@ -90,3 +90,8 @@ set macro_power       {fakeregfile_64x64 0.002 zcull_tile 0.074}
 # The platform gives M8 and M9 no resistance, which the drop analysis needs (the extraction
 # rules' values, in kohm per um of a minimum-width wire).
 set supply_layer_rc   {M8 8.4e-3 M9 8.9e-3}
+
+# Ports: every signal port keeps the buffer at its pin through all later repair. Without this,
+# repair put logic on rast_z0[31] and left axi_clk_en with none (sign-off run top_signoff_3).
+set hold_port_buffers  1
+set port_buffer_master BUFx3_ASAP7_75t_SL
