@@ -37,12 +37,12 @@
       "+test=backpressure +seed=4",
       "+test=resets +seed=5",
       "+test=crossing +seed=6",
-      "+test=registers +seed=7",
+      "+test=registers,counters +seed=7",
       "+test=saverestore +seed=8",
       "+test=bist +seed=9",
       "+test=tap +seed=10",
-      "+test=bypass +seed=11",
-      "+test=depth +seed=12"
+      "+test=bypass,depth +seed=11",
+      "+test=testreset,bistfault +seed=12 +sram_fault=1"
     ],
     "instance": "dut.u_tile0"
   },

@@ -14,9 +14,17 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+  // +sram_fault=MASK (hex) inverts those bits of every word read, a stuck fault in every macro for BIST runs
+  logic [63:0] fault_mask = '0;
+
+  initial begin
+    if (!$value$plusargs("sram_fault=%h", fault_mask))
+      fault_mask = '0;
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] ^ fault_mask;
     end
   end
 

@@ -289,6 +289,7 @@ module zcull_tb;
     int     log_counter = 0;
     longint event_edges [$];
     longint event_sizes [$];
+    logic [31:0] counters_held [TILES][COUNTERS];
 
     logic [31:0] control_mirror = '0;
     logic [31:0] base_mirror = '0;
@@ -312,6 +313,7 @@ module zcull_tb;
     int     ready_rises = 0;
     bit     bist_follows = 1'b0;
     bit     hold_gap = 1'b0;
+    bit     scan_quiet = 1'b0;
     realtime rst_fall_time = 0;
 
     longint accept_edge [TILES];
@@ -429,7 +431,7 @@ module zcull_tb;
         end
         d_sc_ready[i] = next_sc_ready(i);
       end
-      d_scan_in = 16'($urandom());
+      d_scan_in = scan_quiet ? '0 : 16'($urandom());
     endfunction
 
     function automatic logic next_sc_ready(int i);
@@ -1458,13 +1460,19 @@ module zcull_tb;
       tap_dr(1, 64'h1, captured);
     endtask
 
-    task automatic bist_check_pass(string when);
+    // done, with pass set only when no fail bit is
+    task automatic bist_check(string when, logic [31:0] fail_bits);
       logic [33:0] tap_status;
-      reg_expect(REG_BIST_STATUS, 32'h3, 32'h7, {"BIST_STATUS ", when});
-      reg_expect(REG_BIST_FAIL, 32'h0, '1, {"BIST_FAIL ", when});
+      logic        pass = fail_bits == '0;
+      reg_expect(REG_BIST_STATUS, {30'h0, pass, 1'b1}, 32'h7, {"BIST_STATUS ", when});
+      reg_expect(REG_BIST_FAIL, fail_bits, '1, {"BIST_FAIL ", when});
       tap_bist_status(tap_status);
-      if (tap_status !== 34'h3)
-        fail($sformatf("TAP BIST_STATUS %s read %h, expected done and pass", when, tap_status));
+      if (tap_status !== {fail_bits, pass, 1'b1})
+        fail($sformatf("TAP BIST_STATUS %s read %h, expected %h", when, tap_status, {fail_bits, pass, 1'b1}));
+    endtask
+
+    task automatic bist_check_pass(string when);
+      bist_check(when, '0);
     endtask
 
     // tests
@@ -1702,17 +1710,21 @@ module zcull_tb;
     endtask
 
     // issue is not seen at the ports, so the stalls and quad spacing of a pair are only printed
-    task automatic order_pair_figures();
-      logic [31:0] stalls;
-      logic [63:0] cov;
-      clear_records();
-      cov = set_quad('0, 5, 4'hF);
-      for (int i = 0; i < TILES; i++)
-        reg_write(counter_addr(i, C_HAZARD), 32'h0);
+    // two blocks at one position, back to back, on every tile
+    task automatic push_hazard_pair();
+      logic [63:0] cov = set_quad('0, 5, 4'hF);
       for (int i = 0; i < TILES; i++) begin
         source[i].push_back(direct(flat_block(6'd30, 16'h4000, cov)));
         source[i].push_back(direct(flat_block(6'd30, 16'h3000, cov)));
       end
+    endtask
+
+    task automatic order_pair_figures();
+      logic [31:0] stalls;
+      clear_records();
+      for (int i = 0; i < TILES; i++)
+        reg_write(counter_addr(i, C_HAZARD), 32'h0);
+      push_hazard_pair();
       trace_start();
       drain();
       tracing = 1'b0;
@@ -3075,6 +3087,167 @@ module zcull_tb;
       save_check();
     endtask
 
+    // counters, each cleared alone
+
+    task automatic counters_compare(string when);
+      logic [31:0] value;
+      for (int i = 0; i < TILES; i++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          reg_read(counter_addr(i, c), value);
+          if (value !== counters_held[i][c])
+            fail($sformatf("tile %0d counter %0d reads %0d %s, expected %0d", i, c, value, when, counters_held[i][c]));
+        end
+    endtask
+
+    // traffic that raises every counter of every tile
+    task automatic counters_fill();
+      positions_rotating();
+      for (int i = 0; i < TILES; i++) begin
+        feed(i, GEN_CULL, 2 + i);
+        feed(i, GEN_ACCEPT, 3 + i, COV_FULL);
+        feed(i, GEN_STRADDLE, 4 + i, COV_FULL);
+      end
+      drain();
+
+      // a back-to-back pair at one position stalls at issue
+      push_hazard_pair();
+      drain();
+      check_counters();
+
+      for (int i = 0; i < TILES; i++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          reg_read(counter_addr(i, c), counters_held[i][c]);
+          if (counters_held[i][c] == 0)
+            fail($sformatf("bench: tile %0d counter %0d is still 0 after the traffic meant to raise it", i, c));
+        end
+    endtask
+
+    task automatic counter_clear_one(int i, int c);
+      reg_write(counter_addr(i, c), $urandom(), 4'($urandom()));
+      counters_held[i][c] = '0;
+      counters_compare($sformatf("after the clear of tile %0d counter %0d", i, c));
+    endtask
+
+    // a clear that also hits a counter already cleared would not show, so the second pass runs
+    // in the opposite order
+    task automatic test_counters();
+      logic [11:0] addr;
+      all_sc_ready();
+      prime(16'h4000, 16'h8000);
+      counters_fill();
+
+      // the unused words 6 and 7 of each tile
+      for (int i = 0; i < TILES; i++)
+        for (int c = COUNTERS; c < 8; c++) begin
+          addr = 12'h100 + 12'(32 * i + 4 * c);
+          reg_write(addr, $urandom(), 4'hF);
+          reg_expect(addr, 32'h0, '1, "(an unused counter word)");
+          counters_compare($sformatf("after a write to unused word %0d of tile %0d", c, i));
+        end
+
+      for (int i = 0; i < TILES; i++)
+        for (int c = 0; c < COUNTERS; c++)
+          counter_clear_one(i, c);
+
+      counters_fill();
+      for (int i = TILES - 1; i >= 0; i--)
+        for (int c = COUNTERS - 1; c >= 0; c--)
+          counter_clear_one(i, c);
+      check_counters();
+    endtask
+
+    // faulty macros
+
+    // the macros' model inverts the bits of +sram_fault in every word read, so March C- fails
+    // on every macro
+    task automatic test_bistfault();
+      logic [63:0] mask;
+      if (!$value$plusargs("sram_fault=%h", mask) || mask == '0)
+        fail("bench: the bistfault run needs +sram_fault with a nonzero mask");
+      reg_expect(REG_BIST_STATUS, 32'h0, 32'h7, "before any BIST run");
+      tap_bist_run();
+      bist_wait_done();
+      ops_settle(500, 1'b0);
+      bist_check("after a run on faulty macros", 32'hFFFF_FFFF);
+
+      tap_bist_run();
+      bist_wait_done();
+      ops_settle(500, 1'b0);
+      bist_check("after a second run on faulty macros", 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS, 32'h0, 32'h3, "after BIST runs");
+    endtask
+
+    // reset in test mode
+
+    // test_mode changes only while clk is stopped
+    task automatic set_scan_mode(bit value);
+      logic [63:0] captured;
+      set_clk_running(1'b0);
+      tap_ir(IR_SCAN_MODE);
+      tap_dr(1, {63'b0, value}, captured);
+      tap_dr(1, {63'b0, value}, captured);
+      if (captured[0] !== value)
+        fail($sformatf("SCAN_MODE reads %b after a write of %b", captured[0], value));
+      set_clk_running(1'b1);
+      ticks(4);
+    endtask
+
+    // clk edges from the release of a minimum-length rst_n to the edge at which rast_ready rises
+    task automatic release_to_ready(output int edges);
+      longint released;
+      core_reset(8);
+      released = cycle;
+      while (rast_ready !== 8'hFF) begin
+        tick();
+        if (cycle - released > 400) begin
+          fail("rast_ready did not rise after rst_n");
+          break;
+        end
+      end
+      edges = int'(cycle - released);
+      ticks(8);
+    endtask
+
+    // the synchronizer is bypassed in test mode, which takes its two stages off the release
+    task automatic test_testreset();
+      int func_edges;
+      int test_edges;
+      int again_edges;
+      logic [63:0] captured;
+      ticks(4);
+      release_to_ready(func_edges);
+      set_scan_mode(1'b1);
+      release_to_ready(test_edges);
+      set_scan_mode(1'b0);
+      release_to_ready(again_edges);
+      $display("rst_n release to rast_ready: %0d edges in functional mode, %0d in test mode, %0d after it",
+               func_edges, test_edges, again_edges);
+      $display("FIGURE release_to_ready %0d", func_edges);
+      $display("FIGURE release_to_ready_test %0d", test_edges);
+      if (test_edges != func_edges - 2)
+        fail($sformatf("test mode shortens the release by %0d edges, expected 2", func_edges - test_edges));
+      if (again_edges != func_edges)
+        fail($sformatf("release takes %0d edges after test mode was cleared, %0d before it", again_edges, func_edges));
+
+      // trst_n ends test mode too
+      set_scan_mode(1'b1);
+      release_to_ready(test_edges);
+      if (test_edges != func_edges - 2)
+        fail($sformatf("release takes %0d edges in the second spell of test mode, expected %0d", test_edges,
+                       func_edges - 2));
+      set_clk_running(1'b0);
+      u_tap.pulse_trst(20.0, 1'b1);
+      tap_ir(IR_SCAN_MODE);
+      tap_dr(1, 64'h0, captured);
+      if (captured[0] !== 1'b0)
+        fail("test_mode did not fall with trst_n");
+      set_clk_running(1'b1);
+      ticks(4);
+      release_to_ready(again_edges);
+      if (again_edges != func_edges)
+        fail($sformatf("release takes %0d edges after trst_n, %0d before test mode", again_edges, func_edges));
+    endtask
+
     function new();
       model = new();
       for (int k = 0; k < 4; k++)
@@ -3102,24 +3275,23 @@ module zcull_tb;
       end
     endfunction
 
+    // several names, separated by commas, run in turn after one reset
     task automatic run();
+      string names [$];
+      int start;
       $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+      foreach (names[n])
+        if (names[n] == "testreset")
+          scan_quiet = 1'b1;
       power_on_reset();
-      case (test_name)
-        "workload": test_workload();
-        "rates": test_rates();
-        "order": test_order();
-        "backpressure": test_backpressure();
-        "resets": test_resets();
-        "crossing": test_crossing();
-        "registers": test_registers();
-        "saverestore": test_saverestore();
-        "bist": test_bist();
-        "tap": test_tap();
-        "bypass": test_bypass();
-        "depth": test_depth();
-        default: fail($sformatf("no test named %s", test_name));
-      endcase
+      foreach (names[n])
+        run_one(names[n]);
       drain();
       if (ops.size() != 0)
         fail($sformatf("%0d record operation(s) never took place", ops.size()));
@@ -3132,6 +3304,27 @@ module zcull_tb;
         $display("BENCH PASS");
       else
         $display("BENCH FAIL");
+    endtask
+
+    task automatic run_one(string name);
+      case (name)
+        "workload": test_workload();
+        "rates": test_rates();
+        "order": test_order();
+        "backpressure": test_backpressure();
+        "resets": test_resets();
+        "crossing": test_crossing();
+        "registers": test_registers();
+        "saverestore": test_saverestore();
+        "bist": test_bist();
+        "tap": test_tap();
+        "bypass": test_bypass();
+        "depth": test_depth();
+        "counters": test_counters();
+        "bistfault": test_bistfault();
+        "testreset": test_testreset();
+        default: fail($sformatf("no test named %s", name));
+      endcase
     endtask
 
   endclass
