@@ -14,7 +14,7 @@ SYNTH = $(SYNTH_EXE) tools/synth.tcl
 PNR = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# a testbench run: $(call simulate,FILES,LIBRARY_FILES,TOP,SEED,PLUSARGS)
-simulate = $(SIM_EXE) sim $(1) $(addprefix -v ,$(2)) --top $(3) --seed $(4) $(5)
+# a testbench run: $(call simulate,FILES,LIBRARY_FILES,TOP,SEED,PLUSARGS), at the bench's 1 ns / 1 ps where a file sets none
+simulate = $(SIM_EXE) sim --timescale 1ns/1ps $(1) $(addprefix -v ,$(2)) --top $(3) --seed $(4) $(5)
 
 EQUIV = $(EQUIV_EXE)
