@@ -82,7 +82,7 @@ from = ["*test_mode*"]
 reason = "test_mode changes only while clk is stopped, and every mode holds it by case analysis"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops, lockup latches and chains are inserted and stitched in the layout"
