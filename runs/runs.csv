@@ -37,7 +37,7 @@ top_route_11,worktree (tree with 40 ps of useful skew; the flow leaves rst_n's b
 top_route_11b,worktree (as top_route_11 with each chain ending on a top flop; scan_out bounded by the shift budget; global route may leave overflow),route,-84.6,-1205.4,1.1,,0,15822.4,109179
 top_eco_3a,worktree (top_route_11b; one ECO round on extracted routes: -43.6 ps before it),eco,-9.6,-43.0,5.9,,0,15949.7,110825
 top_eco_3b,worktree (top_route_11b; a second ECO round sizing all cells again: 1232 cells and 2836 nets; taken back),eco,-63.3,-283.0,5.9,,0,16014.7,111787
-top_eco_4,worktree (top_route_11b; second ECO round with the cells of failing paths alone, hold padded to its margin again: 1232 cells; taken back),eco,-36.2,-102.4,5.9,,0,16014.7,111787
+top_eco_4,worktree (top_route_11b; second ECO round with the cells of failing paths alone; hold padded to its margin again: 1232 cells; taken back),eco,-36.2,-102.4,5.9,,0,16014.7,111787
 top_eco_5,worktree (top_route_11b; second ECO round with the cells of failing paths alone and hold mended only where it fails: 809 cells; taken back),eco,-19.7,-81.3,6.0,,0,16002.4,111505
 top_eco_6,worktree (port slots under pointers; tile views from the final parasitics; one ECO round: -76.3 ps before it),eco,-24.3,-2460.8,6.9,,0,15746.6,107678
 top_eco_7,worktree (top_eco_6 with hold buffers taken off late paths before the repair: 656),eco,-34.1,-142.2,6.9,,0,15722.1,107395
@@ -48,3 +48,11 @@ top_final_8,171a68b (top_eco_8 with fill; GDS merged with the tiles),final,-0.3,
 top_route_12,0a67f4a (port slots with a copy of the read pointer and the free flags for each quarter of the bits),route,-33.3,-33.4,7.1,21749,0,16097.9,110467
 top_eco_9,0a67f4a (as top_route_12; two ECO rounds: -3.7 ps before them),eco,0.6,0,8.1,,0,16123.8,110835
 top_final_9,0a67f4a (top_eco_9 with fill; GDS merged with the tiles),final,0.3,0,8.1,,0,16123.8,110835
+top_route_13,worktree (as 0a67f4a; every port's net and input buffer held from placement on),route,-61.0,-255.8,5.9,,,16352.7,111545
+top_eco_10,worktree (as top_route_13),eco,1.4,0,6.2,,,16399.5,112212
+top_final_10,worktree (top_eco_10 with fill; sign-off's short run: setup -13.6 ps and three slew pins up to 392.1 ps; port buffers and equivalence pass),final,1.4,0,6.2,,,16399.5,112212
+top_eco_11,worktree (as top_route_13; constraints read again on the extracted routes),eco,0.7,0,7.0,,,16397.4,112166
+top_final_11,worktree (top_eco_11 with fill; sign-off's short run: setup -9.0 ps and three slew pins up to 370.8 ps),final,0.7,0,7.0,,,16397.4,112166
+top_route_14,801466e (OpenROAD extraction after routing; the tile's views from it; synthesis again),route,-72.6,-7160.6,2.0,,,16688.8,116786
+top_eco_12,801466e (as top_route_14; -89.4 ps before the first round; one driver of a slow net made stronger),eco,0.2,0,7.9,,,16700.7,117000
+top_final_12,801466e (top_eco_12 with fill; sign-off's short run top_el_12: setup +0.46 ps and hold +7.9 ps in every mode and corner; electrical passes),final,0.2,0,7.9,,,16700.7,117000

@@ -1,7 +1,8 @@
 Sign-off runs of the top
 ========================
 
-Three whole runs of the sign-off command judged the routed top. The first two were stopped once
+Three whole runs of the sign-off command judged the routed top, and three short runs (timing and
+electrical checks, with equivalence in the first) judged the layouts that followed. The first two were stopped once
 the layout under them had been replaced, after their timing, electrical and most other checks had
 reported; the third ran to its end in 118 minutes.
 
@@ -81,3 +82,42 @@ top's on one build, as ``make signoff`` does.
 Afterwards the tile's whole sign-off ran again on the tile of the main build (SIGNOFF PASS, with
 --record), and the levels check of the top, run alone against it, passed. The record item needs
 a whole run of the top with --record.
+
+Short runs after top_signoff_3
+------------------------------
+
+The misses of top_signoff_3 were mended in the flow, and each new layout was judged by the
+electrical and slack checks alone (``--only electrical,slack``, about 14 minutes each).
+
+=============  ============  ==================================================================
+run            layout        outcome
+=============  ============  ==================================================================
+top_el_10      top_final_10  port buffers, equiv and rtl pass; setup -13.6 ps on a north input,
+                             three pins up to 392.1 ps over the slew limit
+top_el_11      top_final_11  setup -9.0 ps on a north input, three slew pins up to 370.8 ps
+top_el_12      top_final_12  electrical 25 of 25 and slack 84 of 84 pass: setup +0.46 ps, hold
+                             +7.9 ps
+=============  ============  ==================================================================
+
+``axi_clk_en`` had no port buffer because its only load is the clock gate's enable, which is
+dont_touch, and ``buffer_ports`` passes over such an input. ``rast_z0[31]`` lost its buffer to
+the repair after the clock tree. The top now puts a buffer at each such pin and holds every
+port's net and input buffer as dont_touch from placement on.
+
+In top_el_10 the tiles' ``scan_in`` pins are held at 0 under ``[[inserted]]`` (``hold`` takes
+instance pins), and equiv and rtl pass with no register left undecided. The earlier reading of
+the configuration, that only ports could be named there, was wrong.
+
+The setup misses came from the flow's parasitics. On the worst path of top_final_10 the flow's
+own timing read +14.3 ps, the same timer with the sign-off's SPEF -4.9 ps, and the sign-off
+-13.6 ps. Two causes were found. The port delays count from the registers' mean clock arrival,
+which the constraints work out when they are read, and the flow had read them before the
+extracted wires (10 ps). The router's extraction leaves out the via resistance, which setting
+the cut layers' resistance did not change; the flow now extracts in OpenROAD from a DEF, and its
+SPEF of top_final_11 matched the sign-off's net for net. The slew pins were 2-pin nets that the
+router led round the north-west corner of the port strip, up to eight times their span; each ECO
+round now makes the driver of a pin over 280 ps two sizes stronger. top_final_12 also has a new
+netlist, since the tile's views changed with the extraction.
+
+A whole run of the top with ``--record`` on top_final_12 (top_signoff_4) has not been made: it
+takes about two hours.

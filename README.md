@@ -9,66 +9,66 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull.png" width="360" alt="routed zcull"> <img src="doc/images/zcull_tile.png" width="180" alt="routed zcull_tile">
 
-The final top (368 x 267 um, layout `top_final_9`: eight tiles around the SRAM spine) and the
+The final top (368 x 267 um, layout `top_final_12`: eight tiles around the SRAM spine) and the
 routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
 
-The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS on
-the files of commit 2508f44, recorded in `runs/signoff.csv`; its RTL is unchanged since commit
-1570e1c). The top `zcull` is routed, extracted
-and merged to GDS, and meets setup and hold in every mode at sign-off (run `top_signoff_3`), but
-the run fails on one pin 3 ps over the slew limit, two ports whose buffers the ECO took out,
-equivalence at the tiles' scan inputs, which the sign-off command cannot be told about (a tool
-limit, see below), and two items of how the run was set up (levels and record, see
-`runs/top_signoff.rst`). Every open item stands in `signoff/pending` and below.
+The design is **not signed off**. The tile `zcull_tile` passed the whole sign-off (SIGNOFF PASS
+on the files of commit 2508f44, recorded in `runs/signoff.csv`); its layout is unchanged since,
+but its timing views and GDS file were written again at commit 801466e, so its whole run is due
+again. The top `zcull` is routed, extracted and merged to GDS as layout `top_final_12` (files of
+commit 801466e). On it, the sign-off's electrical and slack checks pass in every mode and corner
+(short run `top_el_12`: setup +0.46 ps, hold +7.9 ps), and equivalence passes with the tiles'
+scan inputs held at 0 under `[[inserted]]` (run `top_el_10`). A whole run of the top with
+`--record` (`top_signoff_4`, about two hours) has not been made on this layout. The last whole
+run, `top_signoff_3` on `top_final_9`, passed every other group (see `runs/top_signoff.rst`).
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
 free flags); the RTL is frozen there. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
-Figures of the top come from the layout `top_final_9`, built from the files of commit 0a67f4a,
-and its sign-off run `top_signoff_3`; the tile's from its sign-off run.
+Figures of the top come from the layout `top_final_12`, built from the files of commit 801466e
+(later commits change no input of it), and its short sign-off run `top_el_12`; the tile's from
+its sign-off run.
 
 What is closed:
 
 - the specification, interface and review table (`doc/`), and the Murphi models of the record
   path, which pass and whose ten counterexamples are directed cases of the testbench;
 - the RTL at full size (L = 16) and the self-checking testbench: all twelve runs pass,
-  throughput 99.9%; coverage and mutants pass at both levels;
+  throughput 99.9%; coverage and mutants passed at both levels on the runs before the newest
+  three (counter clears, BIST on faulty macros, reset release in test mode);
 - the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
   and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
-- the top: floorplan, bump-fed grid, 16 chains balanced to one flop, placement, clock tree,
-  routing with no router violation, an ECO stage on the extracted routes, fill and GDS; at
-  sign-off, setup and hold in all four modes at every corner, crossings, LVS, IR drop, power,
-  structure, bench and coverage pass;
-- the project's own checks on the final layouts: flat timing of the top with its tiles as
-  netlists in every mode at both corners, scan shift through all 16 chains and BIST
+- the top on `top_final_12`: floorplan, bump-fed grid, 16 chains balanced to one flop,
+  placement, clock tree, routing, an ECO stage on the extracted routes, fill and GDS; at
+  sign-off, setup and hold in all four modes at every corner and every electrical item,
+  port buffers included;
+- the project's own checks on the final layouts: scan shift through all 16 chains and BIST
   through the TAP on the routed netlist, equivalence of the routed netlist with the RTL, no
-  unknown control output after reset, and the targets that the sign-off command does not
-  measure (SLVT share, hold-buffer area, chain balance, utilization, channels).
+  unknown control output after reset, the targets that the sign-off command does not measure,
+  and a proof that the one surviving mutant without a test (the reset value of the save/restore
+  engine's operation kind) cannot change any output after reset (`make mutant-proof`).
 
-What is open, each with its figure in `signoff/pending`: one pin over the 320 ps slew limit
-(323.2 ps), two input ports (`axi_clk_en`, `rast_z0[31]`) that meet logic without the port
-buffer that the ECO's repair took out, the sign-off's equivalence at the tiles' `scan_in` pins,
-which the chains rewire and which `[[inserted]]` cannot name, with one register that the RTL
-check leaves undecided beside them (`tool:`; the project's own equivalence check, which leaves
-those pins free, proves the final netlist equal to the RTL). `runs/top_timing_closure.rst`
-records how the top's timing came from -217 ps to met, and `runs/top_signoff.rst` the three
-sign-off runs of the top.
+What is open: the whole sign-off runs of both levels on the current files, with `--record`;
+flat timing of `top_final_12` (the last, `top_flat_9`, was on `top_final_9`); and the CI result
+of the newest bench runs under the sign-off's mutant check. `signoff/pending` lists them.
+`runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
+`runs/top_signoff.rst` the sign-off runs of the top.
 
 ## Targets and results
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | met (top_signoff_3); +0.3 ps in the flow |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | met (top_signoff_3); +8.1 ps in the flow |
-| slew | 320 ps | met | one pin at 323.2 ps (open) |
-| flat timing across the levels | 0 or more | | setup +16.5 ps, hold +1.2 ps, every mode (top_flat_9, PASS) |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.46 ps (top_el_12); +0.15 ps in the flow |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.9 ps (top_el_12 and the flow) |
+| slew | 320 ps | met | met (top_el_12) |
+| flat timing across the levels | 0 or more | | not run on top_final_12; on top_final_9 setup +16.5 ps, hold +1.2 ps, every mode (top_flat_9) |
 | skew and insertion at the port registers across the levels | | | skew up to 60 ps, insertion 350 to 469 ps at SS; crossings keep 19.9 ps of setup and 22.1 ps of hold (top_flat_9) |
-| SLVT share | at most 25% | 7.0% | 15.2%, 9.9% over the chip |
-| hold buffers | under 7% of cell area | 1.1% | 2.7%, 1.6% over the chip |
+| SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
+| hold buffers | under 7% of cell area | 1.1% | 4.3%, 2.1% over the chip |
 | static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_3) |
 | scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
 | BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`) |
@@ -86,13 +86,16 @@ PASS at every level counts as signed off.
 
 ## Known weaknesses
 
-- Four mutants of the top survive the testbench within the sign-off's bar and have no better test
-  yet: a stuck BIST comparator mismatch (the bench cannot reach an SRAM's array to inject a fault;
-  the BIST gate-level bench does, on the netlist), the reset value of the save/restore engine's
-  operation kind, one bit of a counter-clear address, and the test-mode input of the reset bypass
-  (the bench runs no test mode).
+- Three mutants of the top that outlived the bench (a counter-clear address bit, a BIST
+  comparator's mismatch held at 0, the reset bypass's test-mode input) are killed by the new
+  runs when applied by hand; the sign-off's own mutant check has not yet run with them. The
+  fourth, the reset value of the save/restore engine's operation kind, is proved unable to
+  change an output after reset, and no test can reach it. The BIST run on faulty macros faults
+  all 32 at once, so the place of one macro's bit in BIST_FAIL is not checked.
+- The counter words 6 and 7 of each tile and the exact test-mode reset release are tested from
+  the specification's wording; the interface leaves both implicit.
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
-  so the top's timing closure rests on one draw (top_eco_9); `runs/top_timing_closure.rst` has the
+  so the top's timing closure rests on one draw (top_eco_12, +0.46 ps at sign-off); `runs/top_timing_closure.rst` has the
   runs that went the other way.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
