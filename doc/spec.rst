@@ -748,13 +748,13 @@ The figures measured so far are:
 ==========================  ===============  ==========================  ==========================
 target                      limit            tile                        top
 ==========================  ===============  ==========================  ==========================
-setup slack                 0 or more        +21 ps at sign-off          met at sign-off
-                                                                         (top_signoff_3)
-hold slack                  0 or more        +8 ps at sign-off           met at sign-off
-SLVT share                  at most 25%      7.0%                        15.2%, 9.9% over the chip
-hold buffers                under 7% of      1.1%                        2.7%, 1.6% over the chip
+setup slack                 0 or more        +21 ps at sign-off          +0.46 ps at sign-off
+                                                                         (top_el_12)
+hold slack                  0 or more        +8 ps at sign-off           +7.9 ps at sign-off
+SLVT share                  at most 25%      7.0%                        9.6%, 8.0% over the chip
+hold buffers                under 7% of      1.1%                        4.3%, 2.1% over the chip
                             cell area
-utilization                 72% (tile)       73.6%                       78.5% of the core
+utilization                 72% (tile)       73.6%                       79.1% of the core
 static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  within 2.0% at sign-off
                             2.0% top
 chain balance               within 2%                                    0.02%
@@ -764,7 +764,8 @@ power                                        20.1 mW in the workload
 ==========================  ===============  ==========================  ==========================
 
 The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS. The top's
-figures come from its final layout (top_final_9) and its sign-off run top_signoff_3, and those that
+figures come from its final layout (top_final_12), its short sign-off run top_el_12 and, for IR
+drop, the whole run top_signoff_3 on top_final_9, and those that
 rest on the SRAM's typical-only Liberty are estimates. The target checks measure the SLVT share,
 hold-buffer area, chain balance, utilization and channels on the final layouts of both levels.
 
@@ -772,15 +773,18 @@ The first sign-off run of the routed top (top_signoff_2) missed setup by 11.6 ps
 endpoints, from the read pointer of record path 0's port slots to its read register, which
 selects 182 bits. Each quarter of those bits now has its own copy of the pointer and of the
 slots' free flags, and the next layout met setup and hold in every mode (top_signoff_3). One pin
-there exceeds the slew limit of 320 ps at the slow corner (323.2 ps), on a net that detours
-through a corner of the port strip, and two input ports lost their port buffers to the ECO's
-repair.
+there exceeded the slew limit of 320 ps at the slow corner (323.2 ps), on a net that detours
+through a corner of the port strip, and two input ports had no port buffer. The flow now holds
+every port's buffer from placement on, extracts the routed layout in OpenROAD with the via
+resistance that the router's extraction left out, and makes the drivers of such detoured nets
+stronger in the ECO. On top_final_12 the electrical and slack checks pass in every mode.
 
 Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_9 every
+joined to the top's at the pins, in each mode at the slow and fast corners. It has not yet been
+run on top_final_12. On top_final_9 every
 mode meets setup with 16.5 ps and hold with 1.2 ps to spare (top_flat_9), where the first flat
 run (on top_eco_2) had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The
 port registers on the two sides of a tile pin are up to 60 ps apart at the slow corner, and the
@@ -791,8 +795,10 @@ issue decision, which loaded the 182 head register enables. Both are mended.
 Status
 ------
 
-The tile is complete and signed off. The top is routed, extracted and merged to GDS, meets setup
-and hold at sign-off, and its sign-off run fails on the items in the project's pending list.
+The tile's layout is complete and was signed off; its views and GDS file were written again since,
+and its whole run is due again. The top is routed, extracted and merged to GDS, and meets setup,
+hold and every electrical limit at sign-off; its whole sign-off run on that layout is still to
+come.
 
 RTL freeze was declared at commit f9dac11, and one change followed for a setup miss of the top's
 sign-off run (commit 0a67f4a), where the RTL is now frozen. A later RTL change needs a reason
@@ -806,12 +812,12 @@ testbench on the RTL                               every run passes, with covera
 tile layout, extraction and views                  done; views written from the final parasitics
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
-top layout to GDS                                  done (top_final_9), with an ECO stage on the
-                                                   extracted routes
-top sign-off                                       setup and hold met; fails on one slew pin,
-                                                   two port buffers, and equivalence at the
-                                                   tiles' scan inputs (a limit of the sign-off
-                                                   command)
+top layout to GDS                                  done (top_final_12), with an ECO stage on
+                                                   the extracted routes
+top sign-off                                       electrical and slack pass (top_el_12),
+                                                   equivalence passes (top_el_10); the whole run
+                                                   is still to come
 top equivalence, scan shift and BIST simulation    pass on the final netlist
-flat timing across both levels                     meets in every mode at both corners
+flat timing across both levels                     met on top_final_9; not yet run on
+                                                   top_final_12
 =================================================  =================================================
