@@ -118,6 +118,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
 | `make targets-test`, `make flat-timing-test` | those checks on bad inputs, where they must fail |
+| `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different (outside CI) |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
