@@ -795,8 +795,7 @@ issue decision, which loaded the 182 head register enables. Both are mended.
 Status
 ------
 
-The tile's layout is complete and was signed off; its views and GDS file were written again since,
-and its whole run is due again. The top is routed, extracted and merged to GDS, and meets setup,
+The tile is complete and signed off on the current files. The top is routed, extracted and merged to GDS, and meets setup,
 hold and every electrical limit at sign-off; its whole sign-off run on that layout is still to
 come.
 

@@ -6,6 +6,8 @@ zcull_tile,bench_culled_pct,100
 zcull_tile,bench_cycles,7604
 zcull_tile,bench_pair_hazard_stalls,6
 zcull_tile,bench_pair_quad_spacing,7
+zcull_tile,bench_release_to_ready,71
+zcull_tile,bench_release_to_ready_test,69
 zcull_tile,bench_stall_free_spacing,7
 zcull_tile,bench_straddling_pct,100
 zcull_tile,bench_throughput_pct,99.9

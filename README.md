@@ -14,10 +14,9 @@ routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
 
-The design is **not signed off**. The tile `zcull_tile` passed the whole sign-off (SIGNOFF PASS
-on the files of commit 2508f44, recorded in `runs/signoff.csv`); its layout is unchanged since,
-but its timing views and GDS file were written again at commit 801466e, so its whole run is due
-again. The top `zcull` is routed, extracted and merged to GDS as layout `top_final_12` (files of
+The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS
+on the files of commit d84d918, whose layout inputs later commits leave unchanged, recorded in
+`runs/signoff.csv`). The top `zcull` is routed, extracted and merged to GDS as layout `top_final_12` (files of
 commit 801466e). On it, the sign-off's electrical and slack checks pass in every mode and corner
 (short run `top_el_12`: setup +0.46 ps, hold +7.9 ps), and equivalence passes with the tiles'
 scan inputs held at 0 under `[[inserted]]` (run `top_el_10`). A whole run of the top with
@@ -52,7 +51,7 @@ What is closed:
   and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`).
 
-What is open: the whole sign-off runs of both levels on the current files, with `--record`;
+What is open: the whole sign-off run of the top on the current files, with `--record`;
 flat timing of `top_final_12` (the last, `top_flat_9`, was on `top_final_9`); and the CI result
 of the newest bench runs under the sign-off's mutant check. `signoff/pending` lists them.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
