@@ -814,8 +814,8 @@ tile equivalence and scan shift simulation         pass on the routed netlist, b
 top layout to GDS                                  done (top_final_12), with an ECO stage on
                                                    the extracted routes
 top sign-off                                       electrical and slack pass (top_el_12),
-                                                   equivalence passes (top_el_10); the whole run
-                                                   is still to come
+                                                   equivalence passed on top_final_10
+                                                   (top_el_10); the whole run is still to come
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     met on top_final_9; not yet run on
                                                    top_final_12

@@ -18,8 +18,9 @@ The design is **not signed off**. The tile `zcull_tile` passes the whole sign-of
 on the files of commit d84d918, whose layout inputs later commits leave unchanged, recorded in
 `runs/signoff.csv`). The top `zcull` is routed, extracted and merged to GDS as layout `top_final_12` (files of
 commit 801466e). On it, the sign-off's electrical and slack checks pass in every mode and corner
-(short run `top_el_12`: setup +0.46 ps, hold +7.9 ps), and equivalence passes with the tiles'
-scan inputs held at 0 under `[[inserted]]` (run `top_el_10`). A whole run of the top with
+(short run `top_el_12`: setup +0.46 ps, hold +7.9 ps), the sign-off's equivalence passed
+on `top_final_10` with the tiles' scan inputs held at 0 under `[[inserted]]` (run `top_el_10`), and on
+`top_final_12` the project's own equivalence check passes (CI of commit d84d918). A whole run of the top with
 `--record` (`top_signoff_4`, about two hours) has not been made on this layout. The last whole
 run, `top_signoff_3` on `top_final_9`, passed every other group (see `runs/top_signoff.rst`).
 
