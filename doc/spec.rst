@@ -783,8 +783,8 @@ Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. It has not yet been
-run on top_final_12. On top_final_9 every
+joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_12
+every mode meets setup with 1.5 ps and hold with 7.6 ps to spare (top_flat_12). On top_final_9 every
 mode meets setup with 16.5 ps and hold with 1.2 ps to spare (top_flat_9), where the first flat
 run (on top_eco_2) had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The
 port registers on the two sides of a tile pin are up to 60 ps apart at the slow corner, and the
@@ -817,6 +817,6 @@ top sign-off                                       electrical and slack pass (to
                                                    equivalence passed on top_final_10
                                                    (top_el_10); the whole run is still to come
 top equivalence, scan shift and BIST simulation    pass on the final netlist
-flat timing across both levels                     met on top_final_9; not yet run on
-                                                   top_final_12
+flat timing across both levels                     meets in every mode at both corners
+                                                   (top_flat_12)
 =================================================  =================================================

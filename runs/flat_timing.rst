@@ -169,3 +169,27 @@ fast    222.3 to 302.8  214.7 to 292.7  -46.3       38.8       154.3        22.1
 
 Insertion is counted from the ``clk`` port, and skew is the capture register's arrival less the
 launch register's. The worst crossing has 19.9 ps of setup and 22.1 ps of hold to spare.
+
+top_flat_12
+-----------
+
+On top_final_12 the top's netlist and parasitics come from the short sign-off run top_el_12,
+since no whole run of the top has been made on it, and the tile's from its own sign-off run on
+the files of commit d84d918. Every session passed with no fault in its log:
+
+=======  ======  =========  ========  ==========
+mode     corner  setup WNS  hold WNS  session
+=======  ======  =========  ========  ==========
+func     slow    1.53       16.77     644 s
+func     fast    145.30     7.64      648 s
+shift    slow    419.91     16.77     624 s
+shift    fast    567.10     7.60      618 s
+capture  slow    1.53       16.77     615 s
+capture  fast    145.30     7.64      639 s
+bist     slow    1.53       16.77     608 s
+bist     fast    145.30     7.64      619 s
+=======  ======  =========  ========  ==========
+
+Figures are in ps. The worst setup path is inside the top (record path 4's quad read pointer).
+A first attempt with the default inputs read the top's netlist and parasitics of an older
+layout from the last whole run's folder and reported -11.58 ps; it was discarded.

@@ -53,8 +53,8 @@ What is closed:
   engine's operation kind) cannot change any output after reset (`make mutant-proof`).
 
 What is open: the whole sign-off run of the top on the current files, with `--record`;
-flat timing of `top_final_12` (the last, `top_flat_9`, was on `top_final_9`); and the CI result
-of the newest bench runs under the sign-off's mutant check. `signoff/pending` lists them.
+`signoff/pending` lists it. Flat timing of `top_final_12` passes in every mode (top_flat_12),
+and CI passed on commit d84d918, the sign-off's mutant checks with the new bench runs included.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
 `runs/top_signoff.rst` the sign-off runs of the top.
 
@@ -65,7 +65,7 @@ of the newest bench runs under the sign-off's mutant check. `signoff/pending` li
 | setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.46 ps (top_el_12); +0.15 ps in the flow |
 | hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.9 ps (top_el_12 and the flow) |
 | slew | 320 ps | met | met (top_el_12) |
-| flat timing across the levels | 0 or more | | not run on top_final_12; on top_final_9 setup +16.5 ps, hold +1.2 ps, every mode (top_flat_9) |
+| flat timing across the levels | 0 or more | | setup +1.5 ps, hold +7.6 ps, every mode at both corners (top_flat_12, PASS) |
 | skew and insertion at the port registers across the levels | | | skew up to 60 ps, insertion 350 to 469 ps at SS; crossings keep 19.9 ps of setup and 22.1 ps of hold (top_flat_9) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
 | hold buffers | under 7% of cell area | 1.1% | 4.3%, 2.1% over the chip |
@@ -97,6 +97,11 @@ PASS at every level counts as signed off.
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
   so the top's timing closure rests on one draw (top_eco_12, +0.46 ps at sign-off); `runs/top_timing_closure.rst` has the
   runs that went the other way.
+- `make flat-timing` reads each level's netlist and parasitics from its last whole sign-off run
+  and does not check that they belong to the current layout. Run before the top's whole run on
+  `top_final_12`, it timed an older top netlist with the new tiles and reported -11.6 ps inside
+  the top; that result was discarded. The run recorded for `top_final_12` reads the top from the
+  short run `top_el_12` instead.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
   before its first bench run; the same step run again passed.
