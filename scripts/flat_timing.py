@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -182,6 +184,10 @@ def parse_arguments():
     parser.add_argument("--tile-netlist", default="build/signoff/zcull_tile/layout/final.v")
     parser.add_argument("--tile-parasitics", default="build/signoff/zcull_tile/parasitics",
                         help="folder with SS.spef and FF.spef")
+    parser.add_argument("--top-layout", default="build/zcull/final/zcull.def",
+                        help="the top's current final layout, which the top's run must have judged")
+    parser.add_argument("--tile-layout", default="build/zcull_tile/final/zcull_tile.def",
+                        help="the tile's current final layout, which the tile's run must have judged")
     parser.add_argument("--sram-lib", default="build/lib/fakeregfile_64x64.lib")
     parser.add_argument("--constraints", default="constraints/zcull")
     parser.add_argument("--extra-sdc", action="append", default=[],
@@ -229,6 +235,41 @@ def missing_files(inputs):
     files += [inputs[key] for key in
               ("FLAT_TILE_NETLIST", "FLAT_TOP_NETLIST", "FLAT_TILE_SPEF", "FLAT_TOP_SPEF", "FLAT_SDC")]
     return [name for name in files if not os.path.isfile(name)]
+
+
+def file_sha256(name):
+    digest = hashlib.sha256()
+    with open(name, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stale_inputs(args):
+    """Each level's netlist and parasitics must come from one sign-off run (the folder that holds
+    layout/ and parasitics/), and that run's report must list the level's current final layout
+    with the content that it has now; otherwise the flat timing would judge another layout."""
+    faults = []
+    for level, netlist, parasitics, layout in (("top", args.top_netlist, args.top_parasitics, args.top_layout),
+                                                ("tile", args.tile_netlist, args.tile_parasitics, args.tile_layout)):
+        run = os.path.dirname(os.path.dirname(os.path.abspath(netlist)))
+        if os.path.dirname(os.path.abspath(parasitics)) != run:
+            faults.append(f"{level}: netlist {netlist} and parasitics {parasitics} come from different runs")
+            continue
+        report = os.path.join(run, "report.json")
+        try:
+            with open(report) as stream:
+                judged = json.load(stream)["inputs"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            faults.append(f"{level}: no list of judged inputs in {report}: {error}")
+            continue
+        if not os.path.isfile(layout):
+            faults.append(f"{level}: no layout {layout}")
+        elif layout not in judged:
+            faults.append(f"{level}: the run in {run} did not judge {layout}")
+        elif judged[layout] != file_sha256(layout):
+            faults.append(f"{level}: the run in {run} judged another {layout} than the current one")
+    return faults
 
 
 def stitch_corner(args, sessions):
@@ -420,6 +461,12 @@ def main():
     if missing:
         for name in missing:
             print(f"FAIL missing input {name}")
+        return 1
+
+    stale = stale_inputs(args)
+    if stale:
+        for fault in stale:
+            print(f"FAIL stale input {fault}")
         return 1
 
     for corner in args.corners:

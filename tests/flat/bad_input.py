@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -42,7 +43,8 @@ def missing_spef(arguments, folder):
 def unannotated(arguments, folder):
     # a tile with one of its inner nets taken out of the file leaves eight drivers unannotated
     source = Path(option(arguments, "--tile-parasitics", "build/signoff/zcull_tile/parasitics"))
-    copy = folder / "unannotated"
+    run_copy = tile_run_copy(arguments, folder / "unannotated")
+    copy = run_copy / "parasitics"
     copy.mkdir()
     removed = None
     with open(source / "SS.spef") as original, open(copy / "SS.spef", "w") as cut:
@@ -60,12 +62,71 @@ def unannotated(arguments, folder):
                     cut.writelines(block)
                 block = []
     (copy / "FF.spef").symlink_to((source / "FF.spef").resolve())
-    status, text = run(without(arguments, "--tile-parasitics")
-                       + ["--tile-parasitics", str(copy), "--modes", "func", "--corners", "slow",
-                          "--out", str(folder / "unannotated_out")])
+    status, text = run(without(without(arguments, "--tile-parasitics"), "--tile-netlist")
+                       + ["--tile-parasitics", str(copy), "--tile-netlist", str(run_copy / "layout" / "final.v"),
+                          "--modes", "func", "--corners", "slow", "--out", str(folder / "unannotated_out")])
     if not re.search(r"^FAIL func slow: [1-9]\d* unannotated nets", text, re.MULTILINE):
         return f"no annotation fault after net {removed} was taken out: {text[-400:]}"
     return None if status != 0 else "exit status 0"
+
+
+def tile_run_copy(arguments, copy, judged=None):
+    # a copy of the tile's sign-off run folder: its netlist linked, its report copied, with the
+    # list of judged inputs replaced where asked
+    netlist = Path(option(arguments, "--tile-netlist", "build/signoff/zcull_tile/layout/final.v"))
+    report = json.loads((netlist.parent.parent / "report.json").read_text())
+    if judged is not None:
+        report["inputs"] = judged(report["inputs"])
+    (copy / "layout").mkdir(parents=True)
+    (copy / "layout" / "final.v").symlink_to(netlist.resolve())
+    (copy / "report.json").write_text(json.dumps(report))
+    return copy
+
+
+def linked_parasitics(arguments, copy):
+    source = Path(option(arguments, "--tile-parasitics", "build/signoff/zcull_tile/parasitics"))
+    copy.mkdir()
+    for corner in ("SS", "FF"):
+        (copy / f"{corner}.spef").symlink_to((source / f"{corner}.spef").resolve())
+    return copy
+
+
+def expect_stale(arguments, run_copy, parasitics, out, fault, what):
+    # the flat timing run with the tile's inputs replaced must stop with the stale-input fault
+    status, text = run(without(without(arguments, "--tile-parasitics"), "--tile-netlist")
+                       + ["--tile-parasitics", str(parasitics), "--tile-netlist", str(run_copy / "layout" / "final.v"),
+                          "--out", str(out)])
+    if not re.search(rf"^FAIL stale input tile: {fault}$", text, re.MULTILINE):
+        return f"no stale-input fault for {what}: {text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
+def stale_layout(arguments, folder):
+    # the tile's run judged a layout whose content differs from the current one in one digit
+    layout = option(arguments, "--tile-layout", "build/zcull_tile/final/zcull_tile.def")
+
+    def changed(inputs):
+        if layout not in inputs:
+            raise ValueError(f"the tile's report lists no {layout}")
+        digest = inputs[layout]
+        inputs[layout] = ("0" if digest[0] != "0" else "1") + digest[1:]
+        return inputs
+
+    try:
+        copy = tile_run_copy(arguments, folder / "stale", changed)
+    except ValueError as error:
+        return str(error)
+    parasitics = linked_parasitics(arguments, copy / "parasitics")
+    return expect_stale(arguments, copy, parasitics, folder / "stale_out",
+                        r"the run in \S+ judged another \S+ than the current one", "a changed layout")
+
+
+def mixed_runs(arguments, folder):
+    # the tile's netlist from one run folder and its parasitics from another
+    copy = tile_run_copy(arguments, folder / "mixed")
+    parasitics = linked_parasitics(arguments, folder / "mixed_other")
+    return expect_stale(arguments, copy, parasitics, folder / "mixed_out",
+                        r"netlist \S+ and parasitics \S+ come from different runs", "inputs from two runs")
 
 
 def main():
@@ -73,7 +134,7 @@ def main():
     parser.add_argument("--session", action="store_true", help="also run one timing session (minutes)")
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
     args, passed = parser.parse_known_args()
-    cases = [missing_spef] + ([unannotated] if args.session else [])
+    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated] if args.session else [])
     folder = Path(args.keep or tempfile.mkdtemp(prefix="flat_bad_"))
     folder.mkdir(parents=True, exist_ok=True)
     failures = 0
