@@ -97,11 +97,13 @@ PASS at every level counts as signed off.
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
   so the top's timing closure rests on one draw (top_eco_12, +0.46 ps at sign-off); `runs/top_timing_closure.rst` has the
   runs that went the other way.
-- `make flat-timing` reads each level's netlist and parasitics from its last whole sign-off run
-  and does not check that they belong to the current layout. Run before the top's whole run on
-  `top_final_12`, it timed an older top netlist with the new tiles and reported -11.6 ps inside
-  the top; that result was discarded. The run recorded for `top_final_12` reads the top from the
-  short run `top_el_12` instead.
+- Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
+  netlist from the last whole run's folder with the new tiles and reported -11.6 ps inside the
+  top; that result was discarded, and the run recorded for `top_final_12` reads the top from the
+  short run `top_el_12`. The script now fails unless each level's netlist and parasitics come
+  from one sign-off run whose list of judged inputs holds that level's current final DEF with
+  its present content (`make flat-timing-test` shows it fail on a changed digest and on inputs
+  from two runs).
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
   before its first bench run; the same step run again passed.
@@ -123,7 +125,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
 | `make targets-test`, `make flat-timing-test` | those checks on bad inputs, where they must fail |
-| `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different (outside CI) |
+| `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
