@@ -239,7 +239,8 @@ c   name                counts
 A write to a counter sets it to 0, whatever the data and strobes. An event in the same cycle as
 that write is lost. Counters are cleared by ``rst_n`` and not by ``s_axi_aresetn``. Classes are
 counted when the tile's update for the block reaches the top, and bypassed blocks count in
-blocks_in alone.
+blocks_in alone. Words 6 and 7 of each tile's window (``0x118 + 0x20*i`` and ``0x11C + 0x20*i``)
+hold no counter: they read 0, and a write to them changes no counter.
 
 TAP instructions
 ----------------
@@ -319,6 +320,10 @@ reset              minimum length              effect of this reset alone
 ``trst_n``         one ``tck`` period           the TAP enters Test-Logic-Reset and ``test_mode`` falls;
                                                a BIST run already started goes on
 =================  ==========================  =============================================================
+
+With ``test_mode`` set, the reset synchronizer of ``rst_n`` is bypassed: the release of ``rst_n``
+reaches the logic two ``clk`` edges sooner than in functional mode, and ``rast_ready`` rises two
+cycles sooner after the clear that follows it.
 
 No port accepts a transfer while the logic behind it is in reset: ``rast_ready``, ``sc_valid``
 and ``tm_req_valid`` are low while ``rst_n`` is low, and ``s_axi_awready``, ``s_axi_wready``,
