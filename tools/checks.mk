@@ -175,6 +175,45 @@ bist-sim:
 	if [ $$status -ne 0 ]; then echo "bist-sim: FAIL (log in $(BIST_DIR))"; exit 1; fi; \
 	echo "bist-sim: PASS"
 
+# BIST_FAIL's map: each macro in turn gets one stuck bit (its word, bit and value vary with the
+# macro), and each run must end with that macro's fail bit alone, through the TAP and over
+# AXI4-Lite, and no error. BIST_FAULT_ARGS is added to every run (a wrong +expect_fail there must
+# fail the target).
+BIST_FAULT_DIR = $(CHECKS)/bist_faults
+BIST_FAULT_MACROS = $(shell seq 0 31)
+BIST_FAULT_ARGS =
+
+.PHONY: bist-faults
+bist-faults:
+	@for file in $(BIST_NETLIST) $(BIST_TILE_NETLIST); do \
+	  test -f $$file || { echo "bist-faults: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(BIST_FAULT_DIR)
+	@mkdir -p $(BIST_FAULT_DIR)
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BIST_NETLIST) > $(BIST_FAULT_DIR)/zcull.v
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BIST_TILE_NETLIST) > $(BIST_FAULT_DIR)/zcull_tile.v
+	@echo "bist-faults: $(BIST_NETLIST) with $(BIST_TILE_NETLIST), macros $(firstword $(BIST_FAULT_MACROS)) to $(lastword $(BIST_FAULT_MACROS))"
+	@failed=0; runs=0; \
+	for macro in $(BIST_FAULT_MACROS); do \
+	  fault=$$macro:$$(( (7 * macro + 3) % 64 )):$$(( (13 * macro + 5) % 64 )):$$(( macro % 2 )); \
+	  log=$(BIST_FAULT_DIR)/macro_$$macro.log; runs=$$((runs + 1)); \
+	  $(SIM_EXE) sim $(BIST_FAULT_DIR)/zcull.v $(BIST_FAULT_DIR)/zcull_tile.v models/fakeregfile_64x64.sv \
+	    tests/bist/zcull_bist_tb.sv $(addprefix -v ,$(SCAN_CELLS)) -nospecify --top zcull_bist_tb \
+	    --seed 1 $(SIM_THREADS) +fault=$$fault $(BIST_FAULT_ARGS) > $$log 2>&1 && ended=0 || ended=$$?; \
+	  name=u_rec_$$((macro / 4))_$$((macro % 4)); \
+	  if [ $$ended -ne 0 ] || grep -qE '^(error|ERROR|FATAL|BIST PASS)' $$log \
+	     || [ "$$(grep -c '^BIST FAIL' $$log)" != 1 ] \
+	     || ! grep -q "^BIST FAIL: $$name failed March C-, as injected$$" $$log; then \
+	    failed=$$((failed + 1)); \
+	    echo "bist-faults: FAIL +fault=$$fault ($$name), exit status $$ended, log $$log:"; \
+	    grep -E '^(fault|tap: BIST_STATUS|axi: BIST_STATUS|error|ERROR|FATAL|BIST)' $$log || tail -n 20 $$log; \
+	  else \
+	    echo "bist-faults: $$name +fault=$$fault: $$(grep '^axi: BIST_STATUS' $$log)"; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then echo "bist-faults: FAIL, $$failed of $$runs runs"; exit 1; fi; \
+	echo "bist-faults: PASS, $$runs runs"
+
 # mutants that the sign-off's analysis leaves undecided, proved equal to the RTL after reset;
 # each list also holds a visible mutant that must be shown different
 .PHONY: mutant-proof
