@@ -71,7 +71,7 @@ and CI passed on commit d84d918, the sign-off's mutant checks with the new bench
 | hold buffers | under 7% of cell area | 1.1% | 4.3%, 2.1% over the chip |
 | static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_3) |
 | scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
-| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`) |
+| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) |
 | throughput | 99% or more | | 99.9% (workload run) |
 | record loop | at most 10 cycles | | 8 cycles |
 | tile utilization | 72% | 73.6% routed | |
@@ -90,10 +90,9 @@ PASS at every level counts as signed off.
   comparator's mismatch held at 0, the reset bypass's test-mode input) are killed by the new
   runs when applied by hand; the sign-off's own mutant check has not yet run with them. The
   fourth, the reset value of the save/restore engine's operation kind, is proved unable to
-  change an output after reset, and no test can reach it. The BIST run on faulty macros faults
-  all 32 at once, so the place of one macro's bit in BIST_FAIL is not checked.
-- The counter words 6 and 7 of each tile and the exact test-mode reset release are tested from
-  the specification's wording; the interface leaves both implicit.
+  change an output after reset, and no test can reach it. The testbench's BIST run on faulty
+  macros faults all 32 at once; the place of each macro's bit in BIST_FAIL is checked on the
+  routed netlist instead (`make bist-faults`, one stuck bit in each macro in turn).
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
   so the top's timing closure rests on one draw (top_eco_12, +0.46 ps at sign-off); `runs/top_timing_closure.rst` has the
   runs that went the other way.
@@ -123,7 +122,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
-| `make bist-sim`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
+| `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
 | `make targets-test`, `make flat-timing-test` | those checks on bad inputs, where they must fail |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
