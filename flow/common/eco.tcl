@@ -102,6 +102,11 @@ proc eco_round {round} {
   set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
   global_route -start_incremental
 
+  # a block's clock plan may move port registers nearer the mean arrival first
+  if {$round == 1 && [info procs balance_port_registers] ne ""} {
+    balance_port_registers $report/port_skew.rpt
+  }
+
   # Hold buffers of earlier stages on paths that now miss setup come out, and hold repair puts
   # back what the extracted routes need: on the rasterizer inputs of run top_eco_6 seven of
   # them took 230 ps of setup where hold had 78 ps to spare.

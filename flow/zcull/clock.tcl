@@ -187,3 +187,119 @@ proc after_clock_tree {} {
   }
   close $report
 }
+
+# Port budgets count from the mean clock arrival at the registers on port paths, and sign-off
+# holds each of them within 5% of the period (34.5 ps) of that mean at every corner. The tree's
+# useful skew left the 48 shader-core registers of record path 6 up to 44.8 ps ahead of it
+# (run top_signoff_4). After routing, on the extracted wires, the port registers of a leaf net
+# that run more than the window ahead of the mean at the slow corner move behind a buffer of
+# their own, of the size that brings them nearest the mean; the ECO's repair then meets the hold
+# that this costs.
+set port_skew_clock   clk
+set port_skew_ports   {rast_* sc_* tm_* axi_clk_en}
+set port_skew_window  20
+set port_skew_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# clock pins of the registers that the port paths start or end at
+proc port_register_pins {} {
+  global port_skew_clock port_skew_ports
+  set inputs {}
+  set outputs {}
+  foreach pattern $port_skew_ports {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+  }
+  set clocked {}
+  foreach pin [all_registers -clock $port_skew_clock -clock_pins] {
+    dict set clocked [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [dict exists $clocked [get_full_name $cell]]} {
+      dict set found [get_full_name $cell] [dict get $clocked [get_full_name $cell]]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clocked $cell]} {
+      dict set found $cell [dict get $clocked $cell]
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_port_registers {file} {
+  global port_skew_window port_skew_buffers
+  set pins [port_register_pins]
+  if {![llength $pins]} {
+    error "eco: no port registers of the clock found"
+  }
+  set mean [mean_arrival $pins]
+  set early {}
+  set worst 0.0
+  foreach pin $pins {
+    set offset [expr {[rise_arrival $pin slow] - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset < -$port_skew_window} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set report [open $file w]
+  puts $report [format "port registers %d, mean arrival %.1f ps, furthest %.1f ps from it, window %d ps" \
+    [llength $pins] $mean $worst $port_skew_window]
+  puts $report [format "%-40s %5s %10s %10s %s" leaf_net loads before_ps after_ps buffer]
+
+  set block [ord::get_db_block]
+  dict for {net loads} $early {
+    set before [expr {[mean_arrival $loads] - $mean}]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
+    set buffer [insert_buffer -buffer_cell [lindex $port_skew_buffers 0] -load_pins $loads \
+      -location $location -buffer_name port_skew_buffer -net_name port_skew_clock]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    [[$db_buffer findITerm Y] getNet] setSigType CLOCK
+    set best ""
+    foreach master $port_skew_buffers {
+      $db_buffer swapMaster [[ord::get_db] findMaster $master]
+      set after [expr {[mean_arrival $loads] - $mean}]
+      if {$best eq "" || abs($after) < abs($best_after)} {
+        set best $master
+        set best_after $after
+      }
+    }
+    $db_buffer swapMaster [[ord::get_db] findMaster $best]
+    puts $report [format "%-40s %5d %10.1f %10.1f %s" $net [llength $loads] $before $best_after $best]
+  }
+  set worst 0.0
+  set mean [mean_arrival $pins]
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([rise_arrival $pin slow] - $mean))}]
+  }
+  puts $report [format "after: mean arrival %.1f ps, furthest %.1f ps from it" $mean $worst]
+  close $report
+  puts "eco: [dict size $early] leaf nets of early port registers behind buffers of their own; furthest now [format %.1f $worst] ps from the mean"
+}
