@@ -1,4 +1,31 @@
 name,figure,value
+zcull,bench_accepted_partial_pct,100
+zcull,bench_accepted_pct,100
+zcull,bench_accepted_sparse_pct,100
+zcull,bench_culled_pct,100
+zcull,bench_cycles,7604
+zcull,bench_pair_hazard_stalls,6
+zcull,bench_pair_quad_spacing,7
+zcull,bench_release_to_ready,71
+zcull,bench_release_to_ready_test,69
+zcull,bench_stall_free_spacing,7
+zcull,bench_straddling_pct,100
+zcull,bench_throughput_pct,99.9
+zcull,bench_workload_from_ns,282.9
+zcull,bench_workload_to_ns,2401.9
+zcull,cell_area_um2,16700.7
+zcull,core_area_um2,97500.3
+zcull,die_area_um2,98184.8
+zcull,excepted_endpoints,736
+zcull,exceptions,30
+zcull,hold_slack_ns,0.007911
+zcull,max_delays_ns,10.69
+zcull,period_ns,0.69
+zcull,power_mw,318.155
+zcull,setup_slack_ns,0.000457
+zcull,synth_cells,68672
+zcull,timed_endpoints,188577
+zcull,wire_length_um,1.40398e+06
 zcull_tile,bench_accepted_partial_pct,100
 zcull_tile,bench_accepted_pct,100
 zcull_tile,bench_accepted_sparse_pct,100

@@ -119,5 +119,46 @@ router led round the north-west corner of the port strip, up to eight times thei
 round now makes the driver of a pin over 280 ps two sizes stronger. top_final_12 also has a new
 netlist, since the tile's views changed with the extraction.
 
-A whole run of the top with ``--record`` on top_final_12 (top_signoff_4) has not been made: it
-takes about two hours.
+top_signoff_4
+-------------
+
+The whole run with ``--record`` on top_final_12 (files of commit 526adeb, whose layout inputs
+are those of 801466e), at ``-j 4``, in 7,236 s:
+
+::
+
+  PASS  design       14 of 14 items passed, 106 s
+  PASS  grid         7 of 7 items passed, 198 s
+  PASS  crossings    14 of 14 items passed, 220 s
+  PASS  equiv        6 of 6 items passed, 448 s
+  PASS  coverage     3 of 3 items passed, 610 s
+  PASS  lvs          7 of 7 items passed, 791 s
+  PASS  macros       11 of 11 items passed, 961 s
+  PASS  bench        16 of 16 items passed, 1061 s
+  PASS  rtl          6 of 6 items passed, 1199 s
+  PASS  power        4 of 4 items passed, 1317 s
+  PASS  electrical   25 of 25 items passed, 1655 s
+  PASS  slack        84 of 84 items passed, 1663 s
+  PASS  routing      6 of 6 items passed, 2326 s
+  PASS  ir           2 of 2 items passed, 2622 s
+  PASS  gatesim      24 of 24 items passed, 3398 s
+  PASS  exceptions   3 of 3 items passed, 6934 s
+  FAIL  clocks       38 of 41 items passed, 6935 s
+        fail port_skew/func/SS/clk: 0.044816 ns (at most 0.0345),
+             g_path[6].u_record_path.u_quads.out_transfer[28]$_DFFE_PP_/CLK at 0.4038,
+             mean 0.4487; 48 of 4103 port registers over
+        (the same in capture and bist)
+  PASS  mutants      2 of 2 items passed, 7077 s
+  PASS  drc          3 of 3 items passed, 7236 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       27 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL zcull (not signed off): 28 passed; failed: clocks
+
+(lock, placement, size, structure, parasitics, corners, constrained, sdc and goals passed too;
+the lines are left out here.) The one miss is new: the short runs since top_signoff_3 had not
+run the clocks group. The 48 registers are record path 6's shader-core output registers and
+their valid flag, in the south port strip, 44.8 ps ahead of the mean arrival at the slow corner
+(34.0 ps at the typical corner and 28.1 ps at the fast one, both within the limit). The tree
+builder's useful skew put them there: their leaf buffers hang three levels nearer the root
+than the mean register's. The ECO stage now gives such registers a buffer of their own on the
+extracted routes (flow file of the top's clock plan, ``balance_port_registers``).
