@@ -159,6 +159,7 @@ the lines are left out here.) The one miss is new: the short runs since top_sign
 run the clocks group. The 48 registers are record path 6's shader-core output registers and
 their valid flag, in the south port strip, 44.8 ps ahead of the mean arrival at the slow corner
 (34.0 ps at the typical corner and 28.1 ps at the fast one, both within the limit). The tree
-builder's useful skew put them there: their leaf buffers hang three levels nearer the root
-than the mean register's. The ECO stage now gives such registers a buffer of their own on the
+builder's useful skew put them there: their branch has as many buffers as the others (nine),
+and arrives 41 ps sooner in the flow's timing, since the builder may spend up to 40 ps of skew
+where a path needs it. The ECO stage now gives such registers a buffer of their own on the
 extracted routes (flow file of the top's clock plan, ``balance_port_registers``).
