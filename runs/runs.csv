@@ -56,3 +56,5 @@ top_final_11,worktree (top_eco_11 with fill; sign-off's short run: setup -9.0 ps
 top_route_14,801466e (OpenROAD extraction after routing; the tile's views from it; synthesis again),route,-72.6,-7160.6,2.0,,,16688.8,116786
 top_eco_12,801466e (as top_route_14; -89.4 ps before the first round; one driver of a slow net made stronger),eco,0.2,0,7.9,,,16700.7,117000
 top_final_12,801466e (top_eco_12 with fill; sign-off's short run top_el_12: setup +0.46 ps and hold +7.9 ps in every mode and corner; electrical passes),final,0.2,0,7.9,,,16700.7,117000
+top_eco_13,e6a19f9 (as top_route_14; 54 leaf nets of early port registers behind buffers of their own; port registers furthest 44.3 to 24.1 ps from the mean),eco,-0.2,-0.2,7.1,,,16720.4,117274
+top_final_13,e6a19f9 (top_eco_13 with fill; sign-off's short run top_el_13: setup +0.99 ps and hold +7.2 ps in every mode and corner; electrical passes),final,-0.2,-0.2,7.1,,,16720.4,117274
