@@ -379,7 +379,7 @@ are clocked together within the port-skew limit (about 30 ps of the mean). In to
 has 11 levels and 1,603 buffers. At the slow corner the top's registers see 378 ps on average
 (364 to 397 ps from 5% to 95%), and the tiles' clock pins 264 to 302 ps, ahead of the tile's
 insertion of about 100 ps in its timing view. Flat timing of the final layout (see Flat timing)
-puts the port registers on the two sides of a crossing up to 60 ps apart at the slow corner.
+puts the port registers on the two sides of a crossing up to 78 ps apart at the slow corner (top_flat_13).
 
 Resets
 ------
@@ -748,11 +748,11 @@ The figures measured so far are:
 ==========================  ===============  ==========================  ==========================
 target                      limit            tile                        top
 ==========================  ===============  ==========================  ==========================
-setup slack                 0 or more        +21 ps at sign-off          +0.46 ps at sign-off
-                                                                         (top_el_12)
-hold slack                  0 or more        +8 ps at sign-off           +7.9 ps at sign-off
+setup slack                 0 or more        +21 ps at sign-off          +0.99 ps at sign-off
+                                                                         (top_el_13)
+hold slack                  0 or more        +8 ps at sign-off           +7.2 ps at sign-off
 SLVT share                  at most 25%      7.0%                        9.6%, 8.0% over the chip
-hold buffers                under 7% of      1.1%                        4.3%, 2.1% over the chip
+hold buffers                under 7% of      1.1%                        4.4%, 2.2% over the chip
                             cell area
 utilization                 72% (tile)       73.6%                       79.1% of the core
 static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  within 2.0% at sign-off
@@ -764,8 +764,8 @@ power                                        20.1 mW in the workload
 ==========================  ===============  ==========================  ==========================
 
 The tile's timing and power come from its sign-off run, which gave SIGNOFF PASS. The top's
-figures come from its final layout (top_final_12), its short sign-off run top_el_12 and, for IR
-drop, the whole run top_signoff_3 on top_final_9, and those that
+figures come from its final layout (top_final_13), its short sign-off run top_el_13 and its
+whole sign-off run top_signoff_5, and those that
 rest on the SRAM's typical-only Liberty are estimates. The target checks measure the SLVT share,
 hold-buffer area, chain balance, utilization and channels on the final layouts of both levels.
 
@@ -777,27 +777,33 @@ there exceeded the slew limit of 320 ps at the slow corner (323.2 ps), on a net 
 through a corner of the port strip, and two input ports had no port buffer. The flow now holds
 every port's buffer from placement on, extracts the routed layout in OpenROAD with the via
 resistance that the router's extraction left out, and makes the drivers of such detoured nets
-stronger in the ECO. On top_final_12 the electrical and slack checks pass in every mode.
+stronger in the ECO. On top_final_12 the electrical and slack checks passed in every mode, and
+the whole run top_signoff_4 failed one item: sign-off holds every register on a port path within
+5% of the period (34.5 ps) of the mean clock arrival at those registers, and the tree builder's
+useful skew had left record path 6's 48 shader-core registers up to 44.8 ps early. The ECO's
+first round now puts each such group of a leaf net behind a buffer of its own, sized to bring it
+nearest the mean; on top_final_13 the furthest port register is 25.5 ps from the mean.
 
 Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_12
-every mode meets setup with 1.5 ps and hold with 7.6 ps to spare (top_flat_12). On top_final_9 every
+joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_13
+every mode meets setup with 1.6 ps and hold with 2.8 ps to spare (top_flat_13), and on top_final_12 setup with 1.5
+ps and hold with 7.6 ps (top_flat_12). On top_final_9 every
 mode meets setup with 16.5 ps and hold with 1.2 ps to spare (top_flat_9), where the first flat
 run (on top_eco_2) had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The
-port registers on the two sides of a tile pin are up to 60 ps apart at the slow corner, and the
-worst crossing keeps 19.9 ps of setup and 22.1 ps of hold. That miss came from the tile's timing views, which had been written
+port registers on the two sides of a tile pin were up to 60 ps apart at the slow corner on
+top_final_9 (19.9 ps of setup and 22.1 ps of hold to spare at the worst crossing), and are up to
+78 ps apart on top_final_13 (4.6 ps and 23.9 ps). The 196 ps miss came from the tile's timing views, which had been written
 without the tile's parasitics and so left out its clock tree and port wires, and from the top's
 issue decision, which loaded the 182 head register enables. Both are mended.
 
 Status
 ------
 
-The tile is complete and signed off on the current files. The top is routed, extracted and merged to GDS, and meets setup,
-hold and every electrical limit at sign-off; its whole sign-off run on that layout is still to
-come.
+Both levels are signed off on the current files: the sign-off command gives SIGNOFF PASS for the
+tile and for the top (whole run top_signoff_5 on top_final_13).
 
 RTL freeze was declared at commit f9dac11, and one change followed for a setup miss of the top's
 sign-off run (commit 0a67f4a), where the RTL is now frozen. A later RTL change needs a reason
@@ -811,12 +817,10 @@ testbench on the RTL                               every run passes, with covera
 tile layout, extraction and views                  done; views written from the final parasitics
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
-top layout to GDS                                  done (top_final_12), with an ECO stage on
+top layout to GDS                                  done (top_final_13), with an ECO stage on
                                                    the extracted routes
-top sign-off                                       electrical and slack pass (top_el_12),
-                                                   equivalence passed on top_final_10
-                                                   (top_el_10); the whole run is still to come
+top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
-                                                   (top_flat_12)
+                                                   (top_flat_13)
 =================================================  =================================================

@@ -193,3 +193,35 @@ bist     fast    145.30     7.64      619 s
 Figures are in ps. The worst setup path is inside the top (record path 4's quad read pointer).
 A first attempt with the default inputs read the top's netlist and parasitics of an older
 layout from the last whole run's folder and reported -11.58 ps; it was discarded.
+
+top_flat_13
+-----------
+
+On top_final_13 (files of commit e6a19f9) the top's netlist and parasitics come from the short
+sign-off run top_el_13, which judged that layout, and the tile's from its own sign-off run; the
+script checked both against the current final DEFs. Every session passed with no fault in its
+log:
+
+=======  ======  =========  ========  ==========
+mode     corner  setup WNS  hold WNS  session
+=======  ======  =========  ========  ==========
+func     slow    1.6        16.8      620 s
+func     fast    145.1      2.8       642 s
+shift    slow    419.1      16.7      600 s
+shift    fast    566.8      2.8       621 s
+capture  slow    1.6        16.8      518 s
+capture  fast    145.1      2.8       521 s
+bist     slow    1.6        16.8      510 s
+bist     fast    145.1      2.8       506 s
+=======  ======  =========  ========  ==========
+
+Figures are in ps. The worst hold path runs from the input ``rast_z0[71]`` to a port slot
+register of record path 2 that the ECO moved behind one of its port skew buffers; the top's own
+sign-off run reads +7.2 ps as its worst hold. At the tile pins, over func, capture and bist:
+
+======  ==============  ==============  ==========  =========  ===========  ==========
+corner  top insertion   tile insertion  setup skew  hold skew  setup slack  hold slack
+======  ==============  ==============  ==========  =========  ===========  ==========
+slow    376.4 to 510.1  368.2 to 468.3  -77.7       76.6       4.6          53.3
+fast    229.5 to 326.2  229.5 to 297.7  -48.3       43.2       148.1        23.9
+======  ==============  ==============  ==========  =========  ===========  ==========

@@ -13,19 +13,19 @@ zcull,bench_straddling_pct,100
 zcull,bench_throughput_pct,99.9
 zcull,bench_workload_from_ns,282.9
 zcull,bench_workload_to_ns,2401.9
-zcull,cell_area_um2,16700.7
+zcull,cell_area_um2,16720.4
 zcull,core_area_um2,97500.3
 zcull,die_area_um2,98184.8
 zcull,excepted_endpoints,736
 zcull,exceptions,30
-zcull,hold_slack_ns,0.007911
+zcull,hold_slack_ns,0.007169
 zcull,max_delays_ns,10.69
 zcull,period_ns,0.69
-zcull,power_mw,318.155
-zcull,setup_slack_ns,0.000457
+zcull,power_mw,318.412
+zcull,setup_slack_ns,0.000986
 zcull,synth_cells,68672
 zcull,timed_endpoints,188577
-zcull,wire_length_um,1.40398e+06
+zcull,wire_length_um,1.40483e+06
 zcull_tile,bench_accepted_partial_pct,100
 zcull_tile,bench_accepted_pct,100
 zcull_tile,bench_accepted_sparse_pct,100

@@ -163,3 +163,53 @@ builder's useful skew put them there: their branch has as many buffers as the ot
 and arrives 41 ps sooner in the flow's timing, since the builder may spend up to 40 ps of skew
 where a path needs it. The ECO stage now gives such registers a buffer of their own on the
 extracted routes (flow file of the top's clock plan, ``balance_port_registers``).
+
+top_signoff_5
+-------------
+
+The whole run with ``--record`` on top_final_13 (files of commit ae7d336, whose layout inputs
+are those of e6a19f9), at ``-j 4``, in 7,142 s, while the short run top_el_13 and CI shared the
+machine:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 58 s
+  PASS  placement    4 of 4 items passed, 71 s
+  PASS  structure    7 of 7 items passed, 78 s
+  PASS  design       14 of 14 items passed, 107 s
+  PASS  grid         7 of 7 items passed, 133 s
+  PASS  crossings    14 of 14 items passed, 297 s
+  PASS  bench        16 of 16 items passed, 519 s
+  PASS  macros       11 of 11 items passed, 574 s
+  PASS  rtl          6 of 6 items passed, 575 s
+  PASS  equiv        6 of 6 items passed, 576 s
+  PASS  coverage     3 of 3 items passed, 734 s
+  PASS  lvs          7 of 7 items passed, 797 s
+  PASS  parasitics   3 of 3 items passed, 1661 s
+  PASS  electrical   25 of 25 items passed, 1662 s
+  PASS  power        4 of 4 items passed, 1671 s
+  PASS  slack        84 of 84 items passed, 1671 s
+  PASS  corners      17 of 17 items passed, 1672 s
+  PASS  ir           2 of 2 items passed, 2435 s
+  PASS  routing      6 of 6 items passed, 2728 s
+  PASS  gatesim      24 of 24 items passed, 3004 s
+  PASS  exceptions   3 of 3 items passed, 6804 s
+  PASS  clocks       41 of 41 items passed, 6805 s
+  PASS  constrained  33 of 33 items passed, 6805 s
+  PASS  sdc          39 of 39 items passed, 6813 s
+  PASS  mutants      2 of 2 items passed, 7062 s
+  PASS  drc          3 of 3 items passed, 7142 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       27 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS zcull: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ports' registers now lie within 25.5 ps of the mean clock arrival at the slow corner in
+func, capture and bist mode (the limit is 34.5 ps), and setup holds with +0.99 ps and hold with
++7.2 ps in every mode and corner. The short run top_el_13 (electrical, slack and clocks alone,
+5,713 s) had given the same figures on the same layout.

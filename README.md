@@ -9,52 +9,52 @@ registers. It is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner.
 
 <img src="doc/images/zcull.png" width="360" alt="routed zcull"> <img src="doc/images/zcull_tile.png" width="180" alt="routed zcull_tile">
 
-The final top (368 x 267 um, layout `top_final_12`: eight tiles around the SRAM spine) and the
+The final top (368 x 267 um, layout `top_final_13`: eight tiles around the SRAM spine) and the
 routed tile (80.8 x 81.5 um), drawn by `make picture`.
 
 ## Status
 
-The design is **not signed off**. The tile `zcull_tile` passes the whole sign-off (SIGNOFF PASS
-on the files of commit d84d918, whose layout inputs later commits leave unchanged, recorded in
-`runs/signoff.csv`). The top `zcull` is routed, extracted and merged to GDS as layout `top_final_12` (files of
-commit 801466e). On it, the sign-off's electrical and slack checks pass in every mode and corner
-(short run `top_el_12`: setup +0.46 ps, hold +7.9 ps), the sign-off's equivalence passed
-on `top_final_10` with the tiles' scan inputs held at 0 under `[[inserted]]` (run `top_el_10`), and on
-`top_final_12` the project's own equivalence check passes (CI of commit d84d918). A whole run of the top with
-`--record` (`top_signoff_4`, about two hours) has not been made on this layout. The last whole
-run, `top_signoff_3` on `top_final_9`, passed every other group (see `runs/top_signoff.rst`).
+Both levels are **signed off**: the sign-off command gives SIGNOFF PASS for the tile
+`zcull_tile` (files of commit d84d918, whose layout inputs later commits leave unchanged) and for
+the top `zcull` (whole run `top_signoff_5` on layout `top_final_13`, files of commit ae7d336, whose layout inputs are those of e6a19f9),
+each recorded in `runs/signoff.csv` with `--record`. On `top_final_13` setup holds with +0.99 ps
+and hold with +7.2 ps in every mode and corner, and every register on a port path lies within
+the 34.5 ps that the sign-off allows of the mean clock arrival. The run before it,
+`top_signoff_4` on `top_final_12`, had failed only there (48 registers up to 44.8 ps early);
+see `runs/top_signoff.rst`.
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
 free flags); the RTL is frozen there. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
-Figures of the top come from the layout `top_final_12`, built from the files of commit 801466e
-(later commits change no input of it), and its short sign-off run `top_el_12`; the tile's from
-its sign-off run.
+Figures of the top come from the layout `top_final_13`, built from the files of commit e6a19f9
+(later commits change no input of it), its whole sign-off run `top_signoff_5` and short run
+`top_el_13`; the tile's from its sign-off run.
 
 What is closed:
 
 - the specification, interface and review table (`doc/`), and the Murphi models of the record
   path, which pass and whose ten counterexamples are directed cases of the testbench;
 - the RTL at full size (L = 16) and the self-checking testbench: all twelve runs pass,
-  throughput 99.9%; coverage and mutants passed at both levels on the runs before the newest
-  three (counter clears, BIST on faulty macros, reset release in test mode);
+  throughput 99.9%, with the sign-off's coverage and mutant checks passing at both levels;
 - the tile: synthesis to GDS and views, setup and hold in func, shift and capture at the slow
   and fast corners, equivalence, gate-level simulation, crossings, DRC, LVS, power and IR;
-- the top on `top_final_12`: floorplan, bump-fed grid, 16 chains balanced to one flop,
-  placement, clock tree, routing, an ECO stage on the extracted routes, fill and GDS; at
-  sign-off, setup and hold in all four modes at every corner and every electrical item,
-  port buffers included;
+- the top on `top_final_13`: floorplan, bump-fed grid, 16 chains balanced to one flop,
+  placement, clock tree, routing, an ECO stage on the extracted routes (with the port registers
+  brought near the mean clock arrival), fill and GDS; at sign-off, setup and hold in all four
+  modes at every corner, clocks and port skew, and every electrical item;
 - the project's own checks on the final layouts: scan shift through all 16 chains and BIST
   through the TAP on the routed netlist, equivalence of the routed netlist with the RTL, no
   unknown control output after reset, the targets that the sign-off command does not measure,
-  and a proof that the one surviving mutant without a test (the reset value of the save/restore
+  each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`).
 
-What is open: the whole sign-off run of the top on the current files, with `--record`;
-`signoff/pending` lists it. Flat timing of `top_final_12` passes in every mode (top_flat_12),
-and CI passed on commit d84d918, the sign-off's mutant checks with the new bench runs included.
+What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
+stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
+layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
+`top_final_13` passes in every mode (top_flat_13), and CI passed on commit 2db73cc (13 steps,
+1,878 s, the 32 BIST fault runs and the mutant proofs among them).
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
 `runs/top_signoff.rst` the sign-off runs of the top.
 
@@ -62,14 +62,15 @@ and CI passed on commit d84d918, the sign-off's mutant checks with the new bench
 
 | target | limit | tile | top |
 |---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.46 ps (top_el_12); +0.15 ps in the flow |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.9 ps (top_el_12 and the flow) |
-| slew | 320 ps | met | met (top_el_12) |
-| flat timing across the levels | 0 or more | | setup +1.5 ps, hold +7.6 ps, every mode at both corners (top_flat_12, PASS) |
-| skew and insertion at the port registers across the levels | | | skew up to 60 ps, insertion 350 to 469 ps at SS; crossings keep 19.9 ps of setup and 22.1 ps of hold (top_flat_9) |
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.99 ps (top_el_13, top_signoff_5); -0.2 ps in the flow (pending) |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) |
+| slew | 320 ps | met | met (top_el_13) |
+| port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) |
+| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners (top_flat_13, PASS) |
+| skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
-| hold buffers | under 7% of cell area | 1.1% | 4.3%, 2.1% over the chip |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_3) |
+| hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip |
+| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_5) |
 | scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
 | BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) |
 | throughput | 99% or more | | 99.9% (workload run) |
@@ -87,15 +88,16 @@ PASS at every level counts as signed off.
 ## Known weaknesses
 
 - Three mutants of the top that outlived the bench (a counter-clear address bit, a BIST
-  comparator's mismatch held at 0, the reset bypass's test-mode input) are killed by the new
-  runs when applied by hand; the sign-off's own mutant check has not yet run with them. The
-  fourth, the reset value of the save/restore engine's operation kind, is proved unable to
+  comparator's mismatch held at 0, the reset bypass's test-mode input) are killed by the newer
+  runs, and the sign-off's mutant check passes with them at both levels. The fourth, the reset value of the save/restore engine's operation kind, is proved unable to
   change an output after reset, and no test can reach it. The testbench's BIST run on faulty
   macros faults all 32 at once; the place of each macro's bit in BIST_FAIL is checked on the
   routed netlist instead (`make bist-faults`, one stuck bit in each macro in turn).
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
-  so the top's timing closure rests on one draw (top_eco_12, +0.46 ps at sign-off); `runs/top_timing_closure.rst` has the
-  runs that went the other way.
+  so the top's timing closure rests on one draw (top_eco_13, +0.99 ps at sign-off);
+  `runs/top_timing_closure.rst` has the runs that went the other way.
+- Flat timing reads 4.4 ps less hold than the top's sign-off (+2.8 ps against +7.2 ps), on an
+  input path to a register that the ECO moved behind a port skew buffer.
 - Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
   netlist from the last whole run's folder with the new tiles and reported -11.6 ps inside the
   top; that result was discarded, and the run recorded for `top_final_12` reads the top from the
