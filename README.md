@@ -53,8 +53,9 @@ What is closed:
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
-`top_final_13` passes in every mode (top_flat_13), and CI passed on commit 2db73cc (13 steps,
-1,878 s, the 32 BIST fault runs and the mutant proofs among them).
+`top_final_13` passes in every mode (top_flat_13), and CI passed on commit 2cb5f94 (13 steps,
+1,896 s, the 32 BIST fault runs and the mutant proofs among them), rebuilding `top_final_13`
+to the same DEF.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
 `runs/top_signoff.rst` the sign-off runs of the top.
 
