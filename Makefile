@@ -237,13 +237,15 @@ clean:
 	rm -rf $(B)
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks.
+# A release run passes SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) BLOCK=zcull_tile final views
-	signoff run signoff/zcull_tile.toml
+	signoff run signoff/zcull_tile.toml $(SIGNOFF_ARGS)
 	$(MAKE) BLOCK=zcull_tile equiv scan-sim
 	$(MAKE) BLOCK=zcull final
-	signoff run signoff/zcull.toml
+	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
 	$(MAKE) BLOCK=zcull equiv scan-sim
 	$(MAKE) xprop bist-sim targets flat-timing
 
