@@ -249,6 +249,22 @@ signoff:
 	$(MAKE) BLOCK=zcull equiv scan-sim
 	$(MAKE) xprop bist-sim targets flat-timing
 
+# hand-off views of both levels in one folder, with their digests
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) BLOCK=zcull_tile final views
+	$(MAKE) BLOCK=zcull final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/zcull $(HANDOFF)/zcull_tile $(HANDOFF)/doc
+	cp build/zcull/final/zcull.gds build/zcull/final/zcull.v build/zcull/final/zcull.spef $(HANDOFF)/zcull
+	cp -r constraints/zcull $(HANDOFF)/zcull/constraints
+	cp build/zcull_tile/final/zcull_tile.gds build/zcull_tile/final/zcull_tile.v \
+	  build/zcull_tile/final/zcull_tile.spef build/zcull_tile/views/*.lef build/zcull_tile/views/*.lib $(HANDOFF)/zcull_tile
+	cp -r constraints/zcull_tile $(HANDOFF)/zcull_tile/constraints
+	cp doc/scan_chains.rst doc/bist_instructions.rst doc/integration.rst doc/interface.rst $(HANDOFF)/doc
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
 # targets that the sign-off command does not measure, on the final layouts of both levels
 .PHONY: targets targets-test
 targets:

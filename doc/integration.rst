@@ -167,7 +167,8 @@ tile abstract LEF                   ``zcull_tile`` pins and blockages
 Liberty                             ``zcull_tile`` timing model at the slow, typical and
                                     fast corners
 netlists                            the routed netlists of the top and the tile
-SPEF                                parasitics of both levels at each corner
+SPEF                                parasitics of both levels, one file each, since the kit
+                                    has one set of extraction rules for every corner
 SDC                                 one file per mode: func, shift, capture and bist for the
                                     top, func, shift and capture for the tile
 scan chain table                    the 16 chains with their ports, lengths, segments and
@@ -176,11 +177,12 @@ BIST instruction table              the TAP instructions, the run sequence and t
                                     bits (BIST and TAP instructions)
 ==================================  ========================================================
 
-The Makefile builds every view from a clean checkout. The tile's GDS, abstract, Liberty,
-netlist and SPEF come from its signed-off layout, and the SDC files of both levels are in the
-checkout. The top's GDS, netlist and SPEF come from its final stage (``make final
-BLOCK=zcull``), whose layout has not yet passed its sign-off. The scan chain table is generated
-from the placement reports (``make chain-table``).
+The Makefile builds every view from a clean checkout, and ``make handoff`` collects them in
+``build/handoff`` with a list of SHA-256 digests. The GDS, netlist and SPEF of each level come
+from its final stage, and the tile's LEF and Liberty from its final layout, one corner a
+session. Both final layouts have passed sign-off. The SDC files of both levels are in the
+checkout, and each mode's file reads the shared clock, port and environment files beside it.
+The scan chain table is generated from the placement reports (``make chain-table``).
 
 The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
 corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is
