@@ -676,10 +676,16 @@ resistance
 The two levels together drop 2.28% on VSS at the pessimistic load, within 2.4%. The platform has
 no resistance for M8 and M9, and the flow takes the extraction rules' values, about 20% below
 the 0.401 ohm a square that the sign-off uses. With the sign-off's value the top's VSS drop is
-over its share at the pessimistic load, and the sum is 2.50%. The sign-off's drop at the
-workload's activity has not been run on the top. On the first grid most of the top's drop lay
+over its share at the pessimistic load, and the sum is 2.50%. On the first grid most of the top's drop lay
 in the mesh (2.80% on VDD, and 0.86% with M8 and M9 taken as ideal), which led to the dense
 mesh and the 25 um pads.
+
+The sign-off measures the drop on the final layouts at the activity of the workload run, which
+feeds every tile straddling blocks back to back and so is the peak load. It counts each tile at
+the 20.1 mW of the tile's own workload run and each SRAM at 2 mW, 318.4 mW for the top at the
+typical corner. The top then drops 1.12% on VDD and 1.21% on VSS (top_signoff_5), and the tile
+0.11% and 0.10% (the tile's sign-off run). Static drop grows in proportion to the current, so at
+1.25 times peak the two levels drop (1.21% + 0.11%) x 1.25 = 1.66% on the worse rail, within 3%.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -755,8 +761,8 @@ SLVT share                  at most 25%      7.0%                        9.6%, 8
 hold buffers                under 7% of      1.1%                        4.4%, 2.2% over the chip
                             cell area
 utilization                 72% (tile)       73.6%                       79.1% of the core
-static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  within 2.0% at sign-off
-                            2.0% top
+static IR drop at peak      0.4% tile,       0.11% (sign-off, workload)  1.21% (top_signoff_5,
+                            2.0% top                                     workload)
 chain balance               within 2%                                    0.02%
 record loop                 10 cycles        8 cycles
 throughput                  99 or more       99.9 (workload run)

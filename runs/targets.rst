@@ -9,8 +9,11 @@ missed and on any input that cannot be read in full.
 
 The script was first written against the tile's final layout and a copy of the top's routed
 DEF of top_route_8. The figures below are from the final layouts of both levels: the tile's
-sign-off layout and the top's final layout top_final_9. Every figure that the flow also reports
-agrees with the final summaries of the two levels.
+sign-off layout and the top's final layout top_final_13 (files of commit e6a19f9), which both
+passed sign-off. Every figure that the flow also reports agrees with the final summaries of the
+two levels. On top_final_9, the first top that met timing, the top stood at 15.16% SLVT and
+2.71% hold buffers. The flow changed in many ways between the two layouts (see the record of the
+top's timing closure), and which change moved these shares was not traced.
 
 Results
 -------
@@ -18,8 +21,8 @@ Results
 ==================  ====================  ========  ========  ========
 target              limit                 tile      top       chip
 ==================  ====================  ========  ========  ========
-SLVT share          at most 25% of cells  7.03%     15.16%    9.89%
-hold-buffer area    under 7%              1.13%     2.71%     1.61%
+SLVT share          at most 25% of cells  7.03%     9.59%     7.96%
+hold-buffer area    under 7%              1.13%     4.44%     2.16%
 chain balance       within 2%                       0.02%
 utilization         72% +- 2 points       73.57%
 channels            at most 8 um                    7.776 um
@@ -28,11 +31,11 @@ channels            at most 8 um                    7.776 um
 ::
 
   PASS slvt_tile          7.03% SLVT of 25593 cells (limit 25%)
-  PASS slvt_top           15.16% SLVT of 110835 cells (limit 25%)
-  PASS slvt_chip          9.89% SLVT of 315579 cells (limit 25%)
+  PASS slvt_top           9.59% SLVT of 117274 cells (limit 25%)
+  PASS slvt_chip          7.96% SLVT of 322018 cells (limit 25%)
   PASS hold_buffers_tile  1.13% of 4624.8 um2 cell area in hold buffers (limit under 7%)
-  PASS hold_buffers_top   2.71% of 16123.8 um2 cell area in hold buffers (limit under 7%)
-  PASS hold_buffers_chip  1.61% of 53122.3 um2 cell area in hold buffers (limit under 7%)
+  PASS hold_buffers_top   4.44% of 16720.4 um2 cell area in hold buffers (limit under 7%)
+  PASS hold_buffers_chip  2.16% of 53719.0 um2 cell area in hold buffers (limit under 7%)
   PASS chain_balance      16 chains of 4545 to 4546 flops, shortest 0.02% under the longest (limit 2%), all 72733 scan flops
   PASS tile_utilization   73.57% of the core in cells and taps (target 72 +- 2 points)
   PASS tile_channels      widest channel 7.776 um (limit 8 um)
@@ -60,7 +63,7 @@ Bad inputs
 
 ``python3 tests/targets/run.py`` derives bad inputs from the good ones in a temporary folder
 and expects the check to fail on each, with the named target reported as FAIL. It passed on
-the same inputs, with every one of its 24 cases as expected.
+the inputs of top_final_13, with every one of its 24 cases as expected.
 
 ==================================  ======================================================
 case                                check reports

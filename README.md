@@ -71,7 +71,7 @@ to the same DEF.
 | skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
 | hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip |
-| static IR drop at peak | 0.4% tile, 2.0% top | 0.11% (sign-off workload) | passes (top_signoff_5) |
+| static IR drop at peak | 0.4% tile, 2.0% top (3% for both at 1.25 times peak) | 0.11% (sign-off workload) | 1.12% VDD, 1.21% VSS (top_signoff_5, workload); both levels 1.66% at 1.25 times peak |
 | scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
 | BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) |
 | throughput | 99% or more | | 99.9% (workload run) |
