@@ -237,7 +237,7 @@ clean:
 	rm -rf $(B)
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks.
-# A release run passes SIGNOFF_ARGS="--release --record".
+# A release run passes SIGNOFF_ARGS=--release, which compares its figures with the record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:

@@ -122,7 +122,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make views BLOCK=zcull_tile` | the tile from RTL to its routed layout, GDS, LEF and Liberty views |
 | `make place BLOCK=zcull` | the top from synthesis to placement (needs the tile's views) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (`SIGNOFF_ARGS="--release --record"` for a release) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for a release, compared with the recorded figures) |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
