@@ -75,7 +75,8 @@ specification lists under Record loop.
      - medium
      - ``bist_active`` is left free in the bist mode. The flow's constraints leave ``scan_en``
        free, and the sign-off modes hold it.
-     - sign-off timing in bist mode, and flat timing of shift hold at FF (not yet run)
+     - sign-off timing in bist mode (top_signoff_5), and flat timing of shift hold at FF
+       (top_flat_13, 2.8 ps to spare)
    * - R8
      - A BIST run during traffic lets updates from blocks in the loop overwrite March words, and
        a save in progress copies March data to tile memory. After March C- every maximum is 0,
@@ -92,7 +93,8 @@ specification lists under Record loop.
      - Bumps feed the grid over their pad footprint, M8 and M9 form a dense mesh, and the split
        is 2.0% in the top and 0.4% in the tile.
      - IR runs on the placed tile and top (0.31% and 1.97% on the worse rail, records Tile power
-       grid pitch and Top power grid), sign-off ir at both levels
+       grid pitch and Top power grid), sign-off ir at both levels (0.11% in the tile, 1.21% in
+       top_signoff_5)
    * - R10
      - The kit's SRAM Liberty charges 1.345 pJ per edge on each of two clocks, 7.8 mW per macro
        and 253 mW in all, where each SRAM counts 2 mW.
@@ -108,7 +110,8 @@ specification lists under Record loop.
      - The SRAM clocks are an early branch of the tree, about 30 ps ahead of their channel
        registers at FF.
      - hold-buffer area check at both levels (1.75% of the top's cell area in top_cts_4, where
-       the SRAM clocks lead by 28 to 59 ps), flat hold at FF (not yet run)
+       the SRAM clocks lead by 28 to 59 ps, and 4.44% on top_final_13), flat hold at FF
+       (top_flat_13, 2.8 ps to spare)
    * - R12
      - 4,500 um2 of cells at 72% is a 79 um square, not 85 um. An 85 um tile is 62% utilized,
        and the die was overstated by 12%.

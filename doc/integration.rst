@@ -25,8 +25,9 @@ Signals route on M1 to M7, and M8 and M9 carry the block's power mesh. The block
 bumps in an 8 x 5 array centred on it, on a 50 um pitch with VDD and VSS alternating, and each
 bump has a 25 um pad over the M9 straps. The block's budget for static drop (3% per rail at 1.25
 times peak load) assumes bumps at these places. A tile draws 20.5 mW in the testbench's workload,
-and each SRAM is counted at 2 mW. The power of the whole block has not yet been measured on a
-routed layout.
+and each SRAM is counted at 2 mW. On the final layout the block draws 318.4 mW at the typical
+corner in that workload (top_signoff_5), an estimate, since the SRAMs' power rests on that
+count.
 
 Clocks
 ------

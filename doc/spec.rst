@@ -518,8 +518,8 @@ BIST_RUN passes the quiesce gate described under Save, restore and clear, so the
 held, the loop drains and any save, restore or clear finishes before the first March write. The
 run ends by writing 0xFFFF to every word, and only then are the streams released. Done, pass and
 the 32 fail bits are readable through BIST_STATUS on the TAP and through the AXI4-Lite registers
-BIST_STATUS and BIST_FAIL. The BIST run of the testbench must pass on the routed netlist, which
-it has not yet done, because the top is not routed.
+BIST_STATUS and BIST_FAIL. The BIST run must pass on the routed netlist, and it does on the
+final netlist of top_final_13 (``make bist-sim``).
 
 Floorplan
 ---------
