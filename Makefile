@@ -277,8 +277,10 @@ targets-test:
 .PHONY: flat-timing flat-timing-test
 flat-timing: $(SRAM_LIB)
 	python3 scripts/flat_timing.py --out build/flat_timing --jobs 4 --threads 2
+# FLAT_TEST_ARGS=--session adds the cases that run a timing session each
+FLAT_TEST_ARGS ?=
 flat-timing-test:
-	python3 tests/flat/bad_input.py
+	python3 tests/flat/bad_input.py $(FLAT_TEST_ARGS)
 
 # the scan chain table of the hand-off, from the placement reports
 .PHONY: chain-table

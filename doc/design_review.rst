@@ -76,7 +76,7 @@ specification lists under Record loop.
      - ``bist_active`` is left free in the bist mode. The flow's constraints leave ``scan_en``
        free, and the sign-off modes hold it.
      - sign-off timing in bist mode (top_signoff_5), and flat timing of shift hold at FF
-       (top_flat_13, 2.8 ps to spare)
+       (top_flat_13b, 2.8 ps to spare)
    * - R8
      - A BIST run during traffic lets updates from blocks in the loop overwrite March words, and
        a save in progress copies March data to tile memory. After March C- every maximum is 0,
@@ -111,7 +111,7 @@ specification lists under Record loop.
        registers at FF.
      - hold-buffer area check at both levels (1.75% of the top's cell area in top_cts_4, where
        the SRAM clocks lead by 28 to 59 ps, and 4.44% on top_final_13), flat hold at FF
-       (top_flat_13, 2.8 ps to spare)
+       (top_flat_13b, 2.8 ps to spare)
    * - R12
      - 4,500 um2 of cells at 72% is a 79 um square, not 85 um. An 85 um tile is 62% utilized,
        and the die was overstated by 12%.

@@ -795,8 +795,11 @@ Flat timing
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
 joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_13
-every mode meets setup with 1.6 ps and hold with 2.8 ps to spare (top_flat_13), and on top_final_12 setup with 1.5
-ps and hold with 7.6 ps (top_flat_12). On top_final_9 every
+every mode meets setup with 1.6 ps and hold with 2.8 ps to spare, with every endpoint timed
+(top_flat_13b), and on top_final_12 setup with 1.5 ps and hold with 7.6 ps (top_flat_12).
+The timer passes no clock through a clock gate whose test enable is held at 1, so each session
+sets such an enable to 0. Before that, shift mode left the AXI4-Lite registers behind their
+clock gate untimed in flat timing (top_flat_13). On top_final_9 every
 mode meets setup with 16.5 ps and hold with 1.2 ps to spare (top_flat_9), where the first flat
 run (on top_eco_2) had found 196 ps missing on the tiles' ``upd_valid`` and ``upd_pos``. The
 port registers on the two sides of a tile pin were up to 60 ps apart at the slow corner on
@@ -828,5 +831,5 @@ top layout to GDS                                  done (top_final_13), with an 
 top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
-                                                   (top_flat_13)
+                                                   (top_flat_13b)
 =================================================  =================================================

@@ -225,3 +225,46 @@ corner  top insertion   tile insertion  setup skew  hold skew  setup slack  hold
 slow    376.4 to 510.1  368.2 to 468.3  -77.7       76.6       4.6          53.3
 fast    229.5 to 326.2  229.5 to 297.7  -48.3       43.2       148.1        23.9
 ======  ==============  ==============  ==========  =========  ===========  ==========
+
+Endpoints left untimed in shift mode (top_flat_13b)
+---------------------------------------------------
+
+Until this run the script did not ask the timer which endpoints no check reached. In shift mode
+the constraints hold ``scan_en`` at 1, and with it the test enable SE of the AXI4-Lite clock gate
+``u_clock_divider.u_axi_clock_gate.u_icg``. OpenSTA then passes no rising edge from the gate's
+CLK to GCLK. Timed alone with the shift constraints at the slow corner, the top's final netlist
+had 224 unconstrained endpoints: the AXI4-Lite registers behind that gate, the ``s_axi_rdata``
+outputs, the eight record paths' ``read_cull_en`` registers and four lockup latches. With SE set
+to 0 there were none. top_flat_13 therefore passed shift mode with those endpoints untimed. The
+router's timer propagated the clock through the same gate, and the sign-off's shift timing
+reports slack at those registers (for example ``u_axi_regs.w_strb[1]``), so neither the flow nor
+the sign-off missed them.
+
+Each session now sets to 0 every clock gate's test enable that the mode holds at 1, and fails on
+any endpoint that no check reaches and on any line of the timer's list that it cannot read. The
+gate's clock arcs stay as they were, and its enable gets a setup and hold check that an open gate
+does not need. On the same inputs as top_flat_13:
+
+=======  ======  =========  ========  =============  ==============  ==========
+mode     corner  setup WNS  hold WNS  unconstrained  gates released  session
+=======  ======  =========  ========  =============  ==============  ==========
+func     slow    1.6        16.8      0              0               617 s
+func     fast    145.1      2.8       0              0               620 s
+shift    slow    419.1      16.7      0              1               606 s
+shift    fast    566.8      2.8       0              1               620 s
+capture  slow    1.6        16.8      0              0               665 s
+capture  fast    145.1      2.8       0              0               667 s
+bist     slow    1.6        16.8      0              0               639 s
+bist     fast    145.1      2.8       0              0               681 s
+=======  ======  =========  ========  =============  ==============  ==========
+
+The endpoints timed for the first time change no worst slack, and the figures at the tile pins
+are those of top_flat_13. The first run with the new check failed both shift sessions on the
+timer's warning that SE is held against its propagated value, which the script now expects.
+
+The bad-input test (``make flat-timing-test FLAT_TEST_ARGS=--session``) gained a case that
+disables the arc through the same gate in shift mode, where the session must report
+unconstrained endpoints, and it does. Its first version did so in func mode, where ``axi_clk``,
+generated at the gate's output, still clocked those registers. That session failed on slack
+(-244 ps) but listed no unconstrained endpoint, so the case was moved to shift mode. The other
+four cases were caught in the same run.

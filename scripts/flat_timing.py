@@ -17,10 +17,14 @@ CORNERS = {"slow": ("SLOW_LIBS", "SS"), "fast": ("FAST_LIBS", "FF")}
 EXPECTED_MESSAGES = [
     re.compile(r"^Warning \d+: \S+\.lib(\.gz)? line \d+, timing group from output port\.$"),
     re.compile(r"^Warning \d+: No common period was found between clocks \S+ and \S+\.$"),
+    # a clock gate's test enable released by the session where the mode holds scan_en at 1,
+    # which the timer reports on checking the constraints
+    re.compile(r"^Warning \d+: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$"),
 ]
 PROGRESS = re.compile(r"^flat: (\S+(?: \S+)?) (\d+)$")
 
-RESULT_FIELDS = {"session": 4, "slack": 4, "annotation": 5, "crossing": 14, "done": 1}
+RESULT_FIELDS = {"session": 4, "released": 2, "slack": 4, "annotation": 5, "crossing": 14, "done": 1}
+UNCONSTRAINED = re.compile(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$")
 
 
 # Stitching. OpenSTA keeps a net that crosses a tile pin as the driver's side alone when each
@@ -297,7 +301,7 @@ def stitch_corner(args, sessions):
 
 def run_session(args, inputs):
     prefix = Path(inputs["FLAT_PREFIX"])
-    for suffix in (".txt", ".paths", ".log"):
+    for suffix in (".txt", ".paths", ".log", ".unconstrained"):
         prefix.with_suffix(suffix).unlink(missing_ok=True)
     script = Path(__file__).with_name("flat_timing.tcl")
     command = [args.sta, "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", str(script)]
@@ -334,6 +338,8 @@ def read_results(prefix):
         try:
             if fields[0] == "slack":
                 results["slack"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "released":
+                results["released"] = int(fields[1])
             elif fields[0] == "annotation":
                 results["annotation"] = dict(zip(("unannotated", "partial", "unloaded", "boundary"),
                                                  map(int, fields[1:])))
@@ -352,7 +358,31 @@ def read_results(prefix):
             faults.append(f"{name.name} line {number} unparsed: {line}")
     if not results["done"]:
         faults.append("results end before their last line")
+    unconstrained_faults, results["unconstrained"] = read_unconstrained(prefix)
+    faults += unconstrained_faults
     return faults, results
+
+
+def read_unconstrained(prefix):
+    # the timer's list of endpoints without a timing check; each one is a fault
+    name = Path(prefix).with_suffix(".unconstrained")
+    if not name.exists():
+        return ["no list of unconstrained endpoints written"], None
+    faults, endpoints, stated = [], [], None
+    for line in name.read_text().splitlines():
+        count = UNCONSTRAINED.match(line)
+        if count and stated is None:
+            stated = int(count.group(1))
+        elif line.startswith("  ") and line.strip() and stated is not None:
+            endpoints.append(line.strip())
+        elif line.strip() and not any(pattern.match(line) for pattern in EXPECTED_MESSAGES):
+            faults.append(f"{name.name} unparsed: {line}")
+    if stated is not None and stated != len(endpoints):
+        faults.append(f"{name.name} states {stated} unconstrained endpoints and lists {len(endpoints)}")
+    faults += [f"unconstrained endpoint {endpoint}" for endpoint in endpoints[:50]]
+    if len(endpoints) > 50:
+        faults.append(f"{len(endpoints) - 50} more unconstrained endpoints")
+    return faults, len(endpoints)
 
 
 def check_session(args, status, results):
@@ -422,12 +452,14 @@ def number(value):
 
 
 def summary_lines(sessions):
-    lines = ["mode     corner  setup WNS   setup TNS   hold WNS    hold TNS  time(s)  faults"]
+    lines = ["mode     corner  setup WNS   setup TNS   hold WNS    hold TNS  time(s)  faults  unconstrained"
+             "  gates released"]
     for (mode, corner), session in sessions.items():
         slack = session["results"]["slack"]
         setup, hold = slack.get("setup", (None, None)), slack.get("hold", (None, None))
         lines.append(f"{mode:8} {corner:6} {number(setup[0]):>10} {number(setup[1]):>11} {number(hold[0]):>10}"
-                     f" {number(hold[1]):>11} {session['seconds']:8.0f}  {len(session['faults'])}")
+                     f" {number(hold[1]):>11} {session['seconds']:8.0f}  {len(session['faults']):6}"
+                     f"  {session['results'].get('unconstrained', '-')!s:>13}  {session['results'].get('released', '-')!s:>14}")
     lines += ["", "port registers across the tile pins, in ps (insertion from the clk port; skew is capture "
               "minus launch)",
               "mode     corner  tile     pins  top insertion  tile insertion  setup skew  hold skew"

@@ -47,11 +47,29 @@ set ::clock_tree_built 1
 foreach sdc [concat $::env(FLAT_SDC) $::env(FLAT_EXTRA_SDC)] {
   read_sdc $sdc
 }
+
+# OpenSTA passes no rising edge through an integrated clock gate whose test enable is held at 1,
+# which left the registers behind the AXI4-Lite clock gate untimed in shift mode. Such a test
+# enable is set to 0 instead. The gate's clock arcs stay as they are, and its enable gets a
+# check that the open gate does not need.
+set released 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  set test_enable [get_pins -quiet [get_full_name $gate]/SE]
+  if {$test_enable ne "" && [sta::pin_sim_logic_value $test_enable] eq "1"} {
+    set_case_analysis 0 $test_enable
+    incr released
+  }
+}
 set_propagated_clock [all_clocks]
 step constraints
 
 set results [open $prefix.txt w]
 puts $results "session $mode $corner [llength $tiles]"
+puts $results "released $released"
+
+# every endpoint must be timed
+check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained
+step unconstrained
 
 # slack
 foreach {check side} {setup max hold min} {

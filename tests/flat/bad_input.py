@@ -70,6 +70,20 @@ def unannotated(arguments, folder):
     return None if status != 0 else "exit status 0"
 
 
+def unclocked(arguments, folder):
+    # With no arc through the AXI4-Lite clock gate in shift mode, where no generated clock stands
+    # at its output, its registers have no clock and each of their endpoints must be reported.
+    # In func mode axi_clk would still clock them from the gate's output.
+    folder.mkdir(parents=True, exist_ok=True)
+    disabled = folder / "gate_disabled.sdc"
+    disabled.write_text("set_disable_timing [get_cells *u_axi_clock_gate.u_icg]\n")
+    status, text = run(arguments + ["--extra-sdc", str(disabled), "--modes", "shift", "--corners", "slow",
+                                    "--out", str(folder / "unclocked_out")])
+    if not re.search(r"^FAIL shift slow: unconstrained endpoint \S+", text, re.MULTILINE):
+        return f"no unconstrained endpoint with the AXI4-Lite clock gate disabled: {text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
 def tile_run_copy(arguments, copy, judged=None):
     # a copy of the tile's sign-off run folder: its netlist linked, its report copied, with the
     # list of judged inputs replaced where asked
@@ -133,8 +147,15 @@ def main():
     parser = argparse.ArgumentParser(description="Feed the flat timing run bad inputs; each must fail.")
     parser.add_argument("--session", action="store_true", help="also run one timing session (minutes)")
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
+    parser.add_argument("--case", action="append", help="run only this case (repeatable)")
     args, passed = parser.parse_known_args()
-    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated] if args.session else [])
+    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated, unclocked] if args.session else [])
+    if args.case:
+        known = {case.__name__: case for case in [missing_spef, stale_layout, mixed_runs, unannotated, unclocked]}
+        unknown = [name for name in args.case if name not in known]
+        if unknown:
+            parser.error(f"no case named {' '.join(unknown)}")
+        cases = [known[name] for name in args.case]
     folder = Path(args.keep or tempfile.mkdtemp(prefix="flat_bad_"))
     folder.mkdir(parents=True, exist_ok=True)
     failures = 0

@@ -53,7 +53,7 @@ What is closed:
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
-`top_final_13` passes in every mode (top_flat_13), and CI passed on commit 2cb5f94 (13 steps,
+`top_final_13` passes in every mode with every endpoint timed (top_flat_13b), and CI passed on commit 2cb5f94 (13 steps,
 1,896 s, the 32 BIST fault runs and the mutant proofs among them), rebuilding `top_final_13`
 to the same DEF.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
@@ -67,7 +67,7 @@ to the same DEF.
 | hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) |
 | slew | 320 ps | met | met (top_el_13) |
 | port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) |
-| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners (top_flat_13, PASS) |
+| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13b, PASS) |
 | skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
 | hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip |
@@ -97,6 +97,11 @@ PASS at every level counts as signed off.
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
   so the top's timing closure rests on one draw (top_eco_13, +0.99 ps at sign-off);
   `runs/top_timing_closure.rst` has the runs that went the other way.
+- Flat timing of `top_final_13` (top_flat_13) passed shift mode with 224 endpoints untimed: the
+  timer passes no clock through the AXI4-Lite clock gate while the mode holds its test enable at
+  1. The flow's timer and the sign-off time those registers. The script now releases such an
+  enable and fails on any unconstrained endpoint; top_flat_13b on the same inputs passes with
+  none.
 - Flat timing reads 4.4 ps less hold than the top's sign-off (+2.8 ps against +7.2 ps), on an
   input path to a register that the ECO moved behind a port skew buffer.
 - Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
