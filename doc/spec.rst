@@ -832,4 +832,6 @@ top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
                                                    (top_flat_13b)
+release run from a clean checkout                  SIGNOFF PASS at both levels under the release
+                                                   bars, same layouts (commit f45a612)
 =================================================  =================================================

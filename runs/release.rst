@@ -1,0 +1,59 @@
+Release run from a clean checkout
+=================================
+
+The release run rebuilt both levels from a fresh clone of commit f45a612 and ran the sign-off
+command with its release bars, which also compare every recorded figure with
+``runs/signoff.csv``:
+
+::
+
+  make signoff SIGNOFF_ARGS="--release -j 6"
+
+It started at 22:46 and ended at 01:32 (165.7 minutes), with the flow at 8 threads. Other runs
+shared the machine for most of its length. The flow rebuilt each level's final layout to the same DEF
+as the layouts that had been signed off before: ``4e15be86...`` for the tile and ``120e7c8a...``
+for the top (top_final_13).
+
+Results
+-------
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 27 groups pass, 28 recorded figures
+                                   within the record's bar, 17 minutes
+tile equivalence and scan shift    pass (2 chains of 3,290 flops)
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass, 29 recorded figures
+                                   within the record's bar, 109 minutes
+top equivalence and scan shift     pass (16 chains)
+no unknown control output          pass
+BIST on the final netlist          pass
+targets                            all 9 met, as in the target record
+flat timing                        pass, setup +1.6 ps and hold +2.8 ps in every mode
+=================================  ===================================================
+
+The sign-off's last lines:
+
+::
+
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS zcull_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  PASS  slack        84 of 84 items passed, 957 s
+  PASS  clocks       41 of 41 items passed, 6520 s
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of its recorded run top_signoff_5: setup +0.99 ps and hold +7.2 ps
+over every mode and corner, 318.4 mW in the workload, 68,672 synthesized cells.
+
+Flat timing in the run used the script of f45a612, which did not yet fail on unconstrained
+endpoints (see the flat timing record, top_flat_13b). The
+script of commit 2c0c01e, run afterwards on the release's own sign-off outputs, passed as well,
+with no unconstrained endpoint in any mode and the same slack in every mode and corner.
+
+Not run
+-------
+
+``make signoff`` leaves out the checks that CI runs on every landing or that are run by hand:
+the BIST fault runs, the mutant proofs and the bad-input tests of the target and flat timing
+checks. The Murphi models are outside it as well.

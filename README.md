@@ -23,14 +23,20 @@ the 34.5 ps that the sign-off allows of the mean clock arrival. The run before i
 `top_signoff_4` on `top_final_12`, had failed only there (48 registers up to 44.8 ps early);
 see `runs/top_signoff.rst`.
 
+A release run from a clean clone of commit f45a612 (`make signoff SIGNOFF_ARGS="--release -j 6"`,
+`runs/release.rst`) rebuilt both final layouts to the same DEFs and gave SIGNOFF PASS at both
+levels under the release bars, every recorded figure matching, and the project's own checks in
+it passed.
+
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
 free flags); the RTL is frozen there. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
 Figures of the top come from the layout `top_final_13`, built from the files of commit e6a19f9
-(later commits change no input of it), its whole sign-off run `top_signoff_5` and short run
-`top_el_13`; the tile's from its sign-off run.
+(later commits change no input of it), its whole sign-off run `top_signoff_5`, short run
+`top_el_13` and flat timing run `top_flat_13b`; the tile's from its sign-off run. The release
+run of commit f45a612 gave the same figures at both levels.
 
 What is closed:
 
@@ -53,9 +59,9 @@ What is closed:
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
-`top_final_13` passes in every mode with every endpoint timed (top_flat_13b), and CI passed on commit 2cb5f94 (13 steps,
-1,896 s, the 32 BIST fault runs and the mutant proofs among them), rebuilding `top_final_13`
-to the same DEF.
+`top_final_13` passes in every mode with every endpoint timed (top_flat_13b), and CI passed on
+commit 2c0c01e in a clean clone with an empty HOME (13 steps, 2,050 s beside other runs, the 32
+BIST fault runs and the mutant proofs among them), rebuilding both levels to the same DEFs.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
 `runs/top_signoff.rst` the sign-off runs of the top.
 
@@ -80,8 +86,9 @@ to the same DEF.
 | channels between tiles | at most 8 um | | 7.776 um |
 | detailed routing | no violation | 0 | 0 |
 
-The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and 1.95% on VSS; the
-sign-off's, with each tile at the 20.1 mW of its own workload run, passes.
+The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and
+1.95% on VSS. The sign-off's, with each tile at the 20.1 mW of its own workload run, reads 1.12%
+and 1.21% (top_signoff_5).
 
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
