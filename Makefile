@@ -282,6 +282,11 @@ FLAT_TEST_ARGS ?=
 flat-timing-test:
 	python3 tests/flat/bad_input.py $(FLAT_TEST_ARGS)
 
+# the X, scan shift and equivalence checks on bad inputs, where each must fail
+.PHONY: checks-test
+checks-test:
+	python3 tests/checks/bad_inputs.py $(CHECKS_TEST_ARGS)
+
 # the scan chain table of the hand-off, from the placement reports
 .PHONY: chain-table
 chain-table:

@@ -138,7 +138,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
-| `make targets-test`, `make flat-timing-test` | those checks on bad inputs, where they must fail |
+| `make targets-test`, `make flat-timing-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the tile's LEF and Liberty, SDC, chain and BIST tables) in `build/handoff`, with their digests |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
