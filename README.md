@@ -54,7 +54,9 @@ What is closed:
   through the TAP on the routed netlist, equivalence of the routed netlist with the RTL, no
   unknown control output after reset, the targets that the sign-off command does not measure,
   each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
-  engine's operation kind) cannot change any output after reset (`make mutant-proof`).
+  engine's operation kind) cannot change any output after reset (`make mutant-proof`);
+- each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
+  `make checks-test`, and the stuck bits of `make bist-faults`; `runs/own_checks.rst`).
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
