@@ -268,3 +268,41 @@ unconstrained endpoints, and it does. Its first version did so in func mode, whe
 generated at the gate's output, still clocked those registers. That session failed on slack
 (-244 ps) but listed no unconstrained endpoint, so the case was moved to shift mode. The other
 four cases were caught in the same run.
+
+Slew across the levels (top_flat_13c)
+-------------------------------------
+
+Each level's sign-off checks slew on its own pins, and the top sees a tile only through its
+views. The slew on the tile's clock tree as the top's tree drives it, and on every other pin
+inside a tile, was therefore measured nowhere. Each session now reads the slew at every pin of a
+clock network (clock buffers, gates, the SRAMs' clock pins and every register's clock pin, at
+both levels), and fails if any pin of the flat design is over its limit, which for every pin is
+the library's 320 ps. No constraint file of the project sets a lower limit on clock paths. The
+list of pins over their limit is written beside each session's results.
+
+On the same inputs as top_flat_13 and top_flat_13b, every session passed with no pin over its
+limit:
+
+=======  ======  =========  ========  ==========  ===============  ==========
+mode     corner  setup WNS  hold WNS  clock pins  worst clock pin  session
+=======  ======  =========  ========  ==========  ===============  ==========
+func     slow    1.6        16.8      81,804      120.9            604 s
+func     fast    145.1      2.8       81,804      90.8             602 s
+shift    slow    419.1      16.7      81,804      120.9            589 s
+shift    fast    566.8      2.8       81,804      90.8             590 s
+capture  slow    1.6        16.8      81,804      120.9            555 s
+capture  fast    145.1      2.8       81,804      90.8             551 s
+bist     slow    1.6        16.8      81,804      120.9            554 s
+bist     fast    145.1      2.8       81,804      90.8             553 s
+=======  ======  =========  ========  ==========  ===============  ==========
+
+The worst clock pin is the input of the clock buffer ahead of record path 0's SRAM pair
+(``u_rec_0_0.u_macro_clock_buffer/A``), at 120.9 ps at the slow corner. The run took 22 minutes
+at four sessions of two threads.
+
+The bad-input test gained a case, ``weak_clock_root``, that draws the tile's clock root buffer
+(``clkbuf_0_clk``, BUFx12f) as the weakest buffer of the library (HB1xp67) in a copy of the
+tile's netlist. Its func session at the slow corner reported 40 pins over their limit (in each
+of the eight tiles the root's output and the inputs of the four buffers below it, up to
+401.2 ps) and failed. It also failed on setup (-185.0 ps) and hold (-57.3 ps), from the late tile
+clock.

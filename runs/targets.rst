@@ -84,5 +84,7 @@ Not checked
 -----------
 
 The chains are not traced on the final layout, only counted against it; the scan shift
-simulation traces them. No SDC of the project limits the slew on clock paths, so no check of
-its own measures it; the sign-off's slew check covers every pin against the library limit.
+simulation traces them. No SDC of the project limits the slew on clock paths, so the limit on
+every clock pin is the library's 320 ps. Each level's sign-off checks it on that level's pins,
+and flat timing checks it on every pin of both levels together ("Flat timing of the top",
+section "Slew across the levels": at most 120.9 ps on a clock pin in top_flat_13c, none over).

@@ -23,7 +23,7 @@ EXPECTED_MESSAGES = [
 ]
 PROGRESS = re.compile(r"^flat: (\S+(?: \S+)?) (\d+)$")
 
-RESULT_FIELDS = {"session": 4, "released": 2, "slack": 4, "annotation": 5, "crossing": 14, "done": 1}
+RESULT_FIELDS = {"session": 4, "released": 2, "slack": 4, "slew": 5, "annotation": 5, "crossing": 14, "done": 1}
 UNCONSTRAINED = re.compile(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$")
 
 
@@ -301,7 +301,7 @@ def stitch_corner(args, sessions):
 
 def run_session(args, inputs):
     prefix = Path(inputs["FLAT_PREFIX"])
-    for suffix in (".txt", ".paths", ".log", ".unconstrained"):
+    for suffix in (".txt", ".paths", ".log", ".unconstrained", ".slew"):
         prefix.with_suffix(suffix).unlink(missing_ok=True)
     script = Path(__file__).with_name("flat_timing.tcl")
     command = [args.sta, "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", str(script)]
@@ -338,6 +338,9 @@ def read_results(prefix):
         try:
             if fields[0] == "slack":
                 results["slack"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "slew":
+                results["slew"] = {"over": int(fields[1]), "clock_pins": int(fields[2]),
+                                   "clock_worst": float(fields[3]), "clock_pin": fields[4]}
             elif fields[0] == "released":
                 results["released"] = int(fields[1])
             elif fields[0] == "annotation":
@@ -394,6 +397,14 @@ def check_session(args, status, results):
             faults.append(f"no {check} slack")
         elif results["slack"][check][0] < 0:
             faults.append(f"{check} WNS {results['slack'][check][0]:.2f} ps")
+    slew = results.get("slew")
+    if slew is None:
+        faults.append("no slew count")
+    else:
+        if slew["over"] > 0:
+            faults.append(f"{slew['over']} pins over their slew limit")
+        if slew["clock_pins"] == 0:
+            faults.append("no pin of a clock network found")
     annotation = results.get("annotation")
     if annotation is None:
         faults.append("no annotation count")
@@ -453,13 +464,15 @@ def number(value):
 
 def summary_lines(sessions):
     lines = ["mode     corner  setup WNS   setup TNS   hold WNS    hold TNS  time(s)  faults  unconstrained"
-             "  gates released"]
+             "  gates released  slew over  clock pins  clock slew"]
     for (mode, corner), session in sessions.items():
         slack = session["results"]["slack"]
         setup, hold = slack.get("setup", (None, None)), slack.get("hold", (None, None))
+        slew = session["results"].get("slew", {})
         lines.append(f"{mode:8} {corner:6} {number(setup[0]):>10} {number(setup[1]):>11} {number(hold[0]):>10}"
                      f" {number(hold[1]):>11} {session['seconds']:8.0f}  {len(session['faults']):6}"
-                     f"  {session['results'].get('unconstrained', '-')!s:>13}  {session['results'].get('released', '-')!s:>14}")
+                     f"  {session['results'].get('unconstrained', '-')!s:>13}  {session['results'].get('released', '-')!s:>14}"
+                     f"  {slew.get('over', '-')!s:>9}  {slew.get('clock_pins', '-')!s:>10}  {number(slew.get('clock_worst')):>10}")
     lines += ["", "port registers across the tile pins, in ps (insertion from the clk port; skew is capture "
               "minus launch)",
               "mode     corner  tile     pins  top insertion  tile insertion  setup skew  hold skew"
@@ -475,6 +488,10 @@ def summary_lines(sessions):
         pins = unregistered_pins(session["results"])
         if pins:
             lines.append(f"{mode} {corner}: not registered on both sides: {' '.join(pins)}")
+    for (mode, corner), session in sessions.items():
+        slew = session["results"].get("slew")
+        if slew:
+            lines.append(f"{mode} {corner}: worst clock-network slew {slew['clock_worst']:.1f} ps at {slew['clock_pin']}")
     for (mode, corner), session in sessions.items():
         for fault in session["faults"][:20]:
             lines.append(f"FAIL {mode} {corner}: {fault}")

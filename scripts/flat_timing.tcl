@@ -77,6 +77,27 @@ foreach {check side} {setup max hold min} {
 }
 step slack
 
+# Slew at every pin against its limit, and the worst in the clock network. Each level's own
+# sign-off sees the other level only as a view, so the tile's tree as driven from the top is
+# measured here alone.
+set clock_pins 0
+set worst_clock_slew 0.0
+set worst_clock_pin -
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  incr clock_pins
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+report_check_types -max_slew -violators -max_count 1000 > $prefix.slew
+puts $results "slew [sta::max_slew_violation_count] $clock_pins [format %.2f $worst_clock_slew] $worst_clock_pin"
+step slew
+
 # worst paths
 file delete $prefix.paths
 foreach side {max min} {

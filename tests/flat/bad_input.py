@@ -84,6 +84,26 @@ def unclocked(arguments, folder):
     return None if status != 0 else "exit status 0"
 
 
+def weak_clock_root(arguments, folder):
+    # the tile's clock root buffer swapped for the weakest buffer, which neither level's own
+    # sign-off would see from the other; its slew must be reported over the limit
+    run_copy = tile_run_copy(arguments, folder / "weak")
+    netlist = run_copy / "layout" / "final.v"
+    text = netlist.resolve().read_text()
+    netlist.unlink()
+    weakened, count = re.subn(r"^ \S+ clkbuf_0_clk \(", " HB1xp67_ASAP7_75t_L clkbuf_0_clk (", text, flags=re.MULTILINE)
+    if count != 1:
+        return f"found {count} tile clock root buffers named clkbuf_0_clk, expected 1"
+    netlist.write_text(weakened)
+    parasitics = linked_parasitics(arguments, run_copy / "parasitics")
+    status, text = run(without(without(arguments, "--tile-parasitics"), "--tile-netlist")
+                       + ["--tile-parasitics", str(parasitics), "--tile-netlist", str(netlist),
+                          "--modes", "func", "--corners", "slow", "--out", str(folder / "weak_out")])
+    if not re.search(r"^FAIL func slow: [1-9]\d* pins over their slew limit$", text, re.MULTILINE):
+        return f"no slew fault with a weak clock root in the tile: {text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
 def tile_run_copy(arguments, copy, judged=None):
     # a copy of the tile's sign-off run folder: its netlist linked, its report copied, with the
     # list of judged inputs replaced where asked
@@ -149,9 +169,10 @@ def main():
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
     parser.add_argument("--case", action="append", help="run only this case (repeatable)")
     args, passed = parser.parse_known_args()
-    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated, unclocked] if args.session else [])
+    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated, unclocked, weak_clock_root] if args.session else [])
     if args.case:
-        known = {case.__name__: case for case in [missing_spef, stale_layout, mixed_runs, unannotated, unclocked]}
+        known = {case.__name__: case for case in [missing_spef, stale_layout, mixed_runs, unannotated, unclocked,
+                                                        weak_clock_root]}
         unknown = [name for name in args.case if name not in known]
         if unknown:
             parser.error(f"no case named {' '.join(unknown)}")

@@ -35,7 +35,7 @@ or a failing test, named in its commit.
 
 Figures of the top come from the layout `top_final_13`, built from the files of commit e6a19f9
 (later commits change no input of it), its whole sign-off run `top_signoff_5`, short run
-`top_el_13` and flat timing run `top_flat_13b`; the tile's from its sign-off run. The release
+`top_el_13` and flat timing run `top_flat_13c`; the tile's from its sign-off run. The release
 run of commit f45a612 gave the same figures at both levels.
 
 What is closed:
@@ -61,7 +61,8 @@ What is closed:
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
-`top_final_13` passes in every mode with every endpoint timed (top_flat_13b), and CI passed on
+`top_final_13` passes in every mode with every endpoint timed and no pin of either level over
+its slew limit (top_flat_13c), and CI passed on
 commit 2c0c01e in a clean clone with an empty HOME (13 steps, 2,050 s beside other runs, the 32
 BIST fault runs and the mutant proofs among them), rebuilding both levels to the same DEFs.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
@@ -75,7 +76,8 @@ BIST fault runs and the mutant proofs among them), rebuilding both levels to the
 | hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) |
 | slew | 320 ps | met | met (top_el_13) |
 | port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) |
-| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13b, PASS) |
+| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13c, PASS) |
+| slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13c) |
 | skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
 | hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip |
