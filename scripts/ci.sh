@@ -7,13 +7,29 @@ failures=()
 
 step() {
   echo "=== $*"
+  local started=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
     failures+=("$*")
   fi
+  echo "--- $((SECONDS - started)) s"
 }
+
+# The sign-off's function groups read only the RTL and the bench, so they run beside the flow on
+# four cores of their own. Each writes its log and exit status, read at the end.
+function_groups=lock,design,bench,coverage,mutants
+mkdir -p build/ci
+rm -f build/ci/*.function.*
+(
+  for level in zcull_tile zcull; do
+    signoff run signoff/$level.toml --only $function_groups -j 4 --out build/signoff/$level.ci \
+      > build/ci/$level.function.log 2>&1
+    echo $? > build/ci/$level.function.status
+  done
+) &
+function_runs=$!
 
 # tile: full flow to its routed layout and views
 step make BLOCK=zcull_tile route final views check early
@@ -33,8 +49,17 @@ step make mutant-proof
 
 # own checks and the sign-off's function groups
 step make xprop
-step signoff run signoff/zcull_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/zcull_tile.ci
-step signoff run signoff/zcull.toml --only lock,design,bench,coverage,mutants --out build/signoff/zcull.ci
+# the function groups started above
+started=$SECONDS
+wait $function_runs
+echo "--- waited $((SECONDS - started)) s for the function groups"
+function_run() {
+  cat build/ci/$1.function.log
+  [ "$(cat build/ci/$1.function.status 2>/dev/null)" = 0 ]
+}
+for level in zcull_tile zcull; do
+  step function_run $level
+done
 
 for failure in "${failures[@]}"; do
   echo "failed: $failure"
