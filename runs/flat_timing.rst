@@ -305,4 +305,5 @@ The bad-input test gained a case, ``weak_clock_root``, that draws the tile's clo
 tile's netlist. Its func session at the slow corner reported 40 pins over their limit (in each
 of the eight tiles the root's output and the inputs of the four buffers below it, up to
 401.2 ps) and failed. It also failed on setup (-185.0 ps) and hold (-57.3 ps), from the late tile
-clock.
+clock. The five other cases were caught again on the new script, the two with sessions
+(``unannotated`` and ``unclocked``) in one run beside CI.
