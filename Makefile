@@ -167,7 +167,11 @@ final: $(B)/final/$(BLOCK).gds
 # timing views and abstract of the final layout, one corner a session, from constraints
 # without drivers, uncertainty or derates, which the parent applies
 VIEW_CORNERS := slow typical fast
-export VIEWS_SDC := constraints/$(BLOCK)/views.sdc
+# The top's views constraints stand apart, because every file in a block's constraints folder
+# is an input of its flow.
+zcull_tile_VIEWS_SDC := constraints/zcull_tile/views.sdc
+zcull_VIEWS_SDC := constraints/views/zcull.sdc
+export VIEWS_SDC := $($(BLOCK)_VIEWS_SDC)
 
 $(B)/views/$(BLOCK)_%.lib: $(B)/final/$(BLOCK).odb $(B)/final/$(BLOCK).spef flow/common/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(@D)
@@ -246,7 +250,7 @@ signoff:
 	$(MAKE) BLOCK=zcull_tile equiv scan-sim
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
-	$(MAKE) BLOCK=zcull equiv scan-sim
+	$(MAKE) BLOCK=zcull equiv scan-sim views views-check
 	$(MAKE) xprop bist-sim targets flat-timing
 
 # hand-off views of both levels in one folder, with their digests
@@ -254,16 +258,26 @@ HANDOFF := build/handoff
 .PHONY: handoff
 handoff:
 	$(MAKE) BLOCK=zcull_tile final views
-	$(MAKE) BLOCK=zcull final
+	$(MAKE) BLOCK=zcull final views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/zcull $(HANDOFF)/zcull_tile $(HANDOFF)/doc
-	cp build/zcull/final/zcull.gds build/zcull/final/zcull.v build/zcull/final/zcull.spef $(HANDOFF)/zcull
+	cp build/zcull/final/zcull.gds build/zcull/final/zcull.v build/zcull/final/zcull.spef \
+	  build/zcull/views/*.lef build/zcull/views/*.lib $(HANDOFF)/zcull
 	cp -r constraints/zcull $(HANDOFF)/zcull/constraints
 	cp build/zcull_tile/final/zcull_tile.gds build/zcull_tile/final/zcull_tile.v \
 	  build/zcull_tile/final/zcull_tile.spef build/zcull_tile/views/*.lef build/zcull_tile/views/*.lib $(HANDOFF)/zcull_tile
 	cp -r constraints/zcull_tile $(HANDOFF)/zcull_tile/constraints
 	cp doc/scan_chains.rst doc/bist_instructions.rst doc/integration.rst doc/interface.rst $(HANDOFF)/doc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# the top's views timed against its netlist at every corner, and fed bad views
+.PHONY: views-check views-test
+VIEWS_CHECK_LIBS = SLOW_MACRO_LIBS="$(strip $(zcull_MACRO_LIBS))" \
+  TYPICAL_MACRO_LIBS="$(strip $(zcull_TYPICAL_MACRO_LIBS))" FAST_MACRO_LIBS="$(strip $(zcull_FAST_MACRO_LIBS))"
+views-check:
+	$(VIEWS_CHECK_LIBS) python3 scripts/check_views.py --out build/checks/views --jobs 6 --threads 2
+views-test:
+	$(VIEWS_CHECK_LIBS) python3 tests/views/bad_input.py --threads 2
 
 # targets that the sign-off command does not measure, on the final layouts of both levels
 .PHONY: targets targets-test

@@ -164,6 +164,10 @@ Hand-off views
 view                                contents
 ==================================  ========================================================
 GDS                                 the top with its tiles and SRAMs merged
+abstract LEF                        ``zcull`` pins, supply pins and blockages, for placing the
+                                    block in the chip
+Liberty                             ``zcull`` timing model at the slow, typical and fast
+                                    corners, in func mode
 tile abstract LEF                   ``zcull_tile`` pins and blockages
 Liberty                             ``zcull_tile`` timing model at the slow, typical and
                                     fast corners
@@ -184,6 +188,28 @@ from its final stage, and the tile's LEF and Liberty from its final layout, one 
 session. Both final layouts have passed sign-off. The SDC files of both levels are in the
 checkout, and each mode's file reads the shared clock, port and environment files beside it.
 The scan chain table is generated from the placement reports (``make chain-table``).
+
+Timing model of the block
+-------------------------
+
+The block's Liberty views are written from its final layout and parasitics, one corner a
+session, with the functional mode's clocks and case analysis and without drivers, loads,
+uncertainty or derates, which the chip applies. Every arc is given against the ``clk`` or
+``tck`` pin. ``axi_clk`` is generated inside the block, so the AXI4-Lite ports have arcs against
+``clk``. Their registers launch and capture only on the ``clk`` edges where ``axi_clk_en`` is
+high, every second one, so the chip's constraints can time paths to and from them as two-cycle
+paths of ``clk``, as the block's own constraints do by clocking them with ``axi_clk``. ``s_axi_aresetn`` has combinational arcs to
+the five handshake outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready`` and ``s_axi_rvalid``), which are held low while it is asserted. The scan ports
+have no arcs, since the functional mode holds ``scan_en`` and ``scan_in`` low. In the test
+modes the chip times the block from its netlist and parasitics with the block's own constraints.
+
+Each arc stands for every path behind its port, so a view may be pessimistic against the
+block's netlist, but must not be optimistic. ``make views-check`` times every port both ways at
+each corner, from the netlist with its parasitics and from the view, with each port at its
+clock's edge and no driver or load. It fails where a view gives more slack than the netlist by
+more than 1 ps, where a port is timed on one side only, or where the LEF's pins differ from the
+netlist's ports.
 
 The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
 corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is

@@ -42,6 +42,7 @@ step python3 scripts/check_stage.py zcull cts
 step python3 scripts/check_stage.py zcull route
 step python3 scripts/check_stage.py zcull eco
 step make BLOCK=zcull final equiv scan-sim
+step make BLOCK=zcull views views-check views-test
 step make bist-sim bist-faults targets targets-test
 
 # the mutants proved equal to the RTL after reset

@@ -2,11 +2,12 @@
 import argparse
 import json
 import re
-import shutil
 import subprocess
 import sys
-import tempfile
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from cases import run_cases  # noqa: E402
 
 DRIVER = Path(__file__).resolve().parents[2] / "scripts" / "flat_timing.py"
 
@@ -177,18 +178,7 @@ def main():
         if unknown:
             parser.error(f"no case named {' '.join(unknown)}")
         cases = [known[name] for name in args.case]
-    folder = Path(args.keep or tempfile.mkdtemp(prefix="flat_bad_"))
-    folder.mkdir(parents=True, exist_ok=True)
-    failures = 0
-    try:
-        for case in cases:
-            error = case(passed, folder)
-            print(f"{case.__name__}: {'caught' if error is None else 'NOT CAUGHT: ' + error}")
-            failures += error is not None
-    finally:
-        if not args.keep:
-            shutil.rmtree(folder)
-    return 1 if failures else 0
+    return run_cases(cases, args.keep, "flat_bad_", lambda case, folder: case(passed, folder))
 
 
 if __name__ == "__main__":

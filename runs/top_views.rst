@@ -1,0 +1,76 @@
+Timing views of the top
+=======================
+
+The top's abstract and Liberty views are written like the tile's, one corner a session from the
+final layout and its parasitics, with the functional mode's clocks and case analysis and no
+drivers, loads, uncertainty or derates. Each view took about 12 s. The slow view holds 1,796
+setup and hold arcs, 1,604 clock-to-output arcs and ten combinational arcs, from
+``s_axi_aresetn`` to the five AXI4-Lite handshake outputs.
+
+``scripts/check_views.py`` times every port of the top in OpenSTA twice at each corner: from
+the final netlist with its parasitics, the kit's cells, the tile's views and the SRAM's view,
+and from a wrapper around the view alone. Each port stands at its clock's edge on both sides,
+with no driver or load, and its worst setup and hold slack are compared.
+
+Runs
+----
+
+Both runs read the final layout of commit 4cf27b6, whose DEF is that of top_final_13, rebuilt
+in a clean clone by CI.
+
+===========  ===============================================  ========================================
+run          change                                           result
+===========  ===============================================  ========================================
+top_views_1  first run                                        FAIL, 12 inputs timed on the netlist's
+                                                              side only, at every corner
+top_views_2  inputs that drive nothing written as untimed     PASS at all three corners
+===========  ===============================================  ========================================
+
+An earlier attempt searched the paths from and to each port in turn, which took 9.5 minutes a
+corner, and wrote its slack so that no line could be read; the check failed on every line, as it
+must. The runs above read each port's slack once timing is updated, about a minute for all three
+corners at six sessions of two threads.
+
+The twelve inputs of top_views_1 drive nothing inside the block (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``, ``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wdata[4:3]``). The timer
+gave each of them a slack of 0 on the netlist's side and none on the view's. The check now
+writes an input without loads as untimed, as it writes a port that no check reaches.
+
+top_views_2, over the 5,230 setup and hold checks that both sides time at each corner:
+
+=======  ===================  ====================
+corner   view optimistic by   view pessimistic by
+=======  ===================  ====================
+slow     0.24 ps              19.18 ps
+typical  0.20 ps              13.18 ps
+fast     0.16 ps              11.83 ps
+=======  ===================  ====================
+
+The median difference is below 1 ps. The largest is 19.18 ps on hold at ``rast_dzdy[113]`` at
+the slow corner. Most differences over 5 ps lie on the tile-memory read data
+(``tm_rsp_rdata``), whose bits each reach registers in several record paths, and on hold at the
+rasterizer's plane and coverage inputs. Why the model is pessimistic there was not traced.
+
+Bad views
+---------
+
+``make views-test`` (``tests/views/bad_input.py``) gives the check three bad views, and each
+was caught:
+
+================  ================================================  ==================================
+case              bad view                                          what the check reported
+================  ================================================  ==================================
+missing_view      the fast Liberty view left out                    missing input, FAIL
+lef_pin_missing   ``rast_valid[0]`` under another name in the LEF   no pin ``rast_valid[0]``, and a
+                                                                    pin that is no port, FAIL
+optimistic_arc    the slow view's setup arc of ``rast_valid[0]``    setup 887.87 ps in the view
+                  made 20 ps smaller                                against 867.78 ps, FAIL
+================  ================================================  ==================================
+
+Not checked
+-----------
+
+The views hold the functional mode only; the test modes' arcs are not written, and the scan
+ports have none. The chip's own timing with these views, with its drivers, loads and the
+two-cycle AXI4-Lite paths, is not run here. The SRAM's view is typical only, so every arc
+through an SRAM is an estimate.

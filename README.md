@@ -55,8 +55,12 @@ What is closed:
   unknown control output after reset, the targets that the sign-off command does not measure,
   each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`);
+- the top's abstract LEF and Liberty views at the slow, typical and fast corners for chip
+  integration, timed port by port against the final netlist (`make views-check`: never more than
+  0.24 ps optimistic and up to 19.2 ps pessimistic, run top_views_2, recorded in "Timing views
+  of the top");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
-  `make checks-test`, and the stuck bits of `make bist-faults`; `runs/own_checks.rst`).
+  `make views-test`, `make checks-test`, and the stuck bits of `make bist-faults`; `runs/own_checks.rst`).
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
@@ -139,13 +143,15 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make views BLOCK=zcull_tile` | the tile from RTL to its routed layout, GDS, LEF and Liberty views |
 | `make place BLOCK=zcull` | the top from synthesis to placement (needs the tile's views) |
+| `make views BLOCK=zcull` | the top's abstract and Liberty views for chip integration |
+| `make views-check` | the top's views timed against its netlist at every corner |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for a release, compared with the recorded figures) |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
 | `make targets-test`, `make flat-timing-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
-| `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the tile's LEF and Liberty, SDC, chain and BIST tables) in `build/handoff`, with their digests |
+| `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, SDC, chain and BIST tables) in `build/handoff`, with their digests |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
