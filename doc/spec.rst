@@ -833,6 +833,9 @@ top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
                                                    (top_flat_13c)
+top views for chip integration                     LEF and Liberty at three corners, never more
+                                                   than 0.24 ps optimistic against the netlist
+                                                   (top_views_2)
 release run from a clean checkout                  SIGNOFF PASS at both levels under the release
                                                    bars, same layouts (commit f45a612)
 =================================================  =================================================

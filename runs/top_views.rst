@@ -16,7 +16,8 @@ Runs
 ----
 
 Both runs read the final layout of commit 4cf27b6, whose DEF is that of top_final_13, rebuilt
-in a clean clone by CI.
+in a clean clone by CI. The CI run of commit 5f1d1c6, the first with this check, rebuilt the
+same DEF and gave the figures of top_views_2 again, and its bad-view cases were caught.
 
 ===========  ===============================================  ========================================
 run          change                                           result

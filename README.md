@@ -66,10 +66,10 @@ What is open: `signoff/pending` lists the flow's own setup figures at the top's 
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
 `top_final_13` passes in every mode with every endpoint timed and no pin of either level over
-its slew limit (top_flat_13c). CI passed on commit 4cf27b6 in a clean clone with an empty HOME
-(13 steps, 1,402 s with two flat timing sessions beside it, the 32 BIST fault runs and the
-mutant proofs among them), rebuilding both levels to the same DEFs. The sign-off's function
-groups now run beside the flow, which took CI from about 2,000 s to 1,400 s.
+its slew limit (top_flat_13c). CI passed on commit 5f1d1c6 in a clean clone with an empty HOME
+(14 steps in 1,599 s, the top's views and their check, the 32 BIST fault runs and the mutant
+proofs among them), rebuilding both levels to the same DEFs. The sign-off's function groups run
+beside the flow, which took CI from about 2,000 s to 1,400 s before the views' step was added.
 `runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
 `runs/top_signoff.rst` the sign-off runs of the top.
 
