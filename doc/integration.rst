@@ -184,9 +184,13 @@ BIST instruction table              the TAP instructions, the run sequence and t
 
 The Makefile builds every view from a clean checkout, and ``make handoff`` collects them in
 ``build/handoff`` with a list of SHA-256 digests. The GDS, netlist and SPEF of each level come
-from its final stage, and the tile's LEF and Liberty from its final layout, one corner a
+from its final stage, and each level's LEF and Liberty from its final layout, one corner a
 session. Both final layouts have passed sign-off. The SDC files of both levels are in the
 checkout, and each mode's file reads the shared clock, port and environment files beside it.
+The port files take ``at_mean_arrival`` from the sign-off environment's ``sdc.tcl``, which is not
+part of the hand-off. It sets each port's delay from the mean clock arrival at the port
+registers, as the budgets are defined, so a timer without it must be given that arrival for
+``clk``, ``axi_clk`` and ``tck`` at each corner.
 The scan chain table is generated from the placement reports (``make chain-table``).
 
 Timing model of the block
