@@ -50,7 +50,10 @@ fast     0.16 ps              11.83 ps
 The median difference is below 1 ps. The largest is 19.18 ps on hold at ``rast_dzdy[113]`` at
 the slow corner. Most differences over 5 ps lie on the tile-memory read data
 (``tm_rsp_rdata``), whose bits each reach registers in several record paths, and on hold at the
-rasterizer's plane and coverage inputs. Why the model is pessimistic there was not traced.
+rasterizer's plane and coverage inputs. At ``rast_dzdy[113]`` the netlist has two hold
+endpoints, slot registers of record path 3 at -251.40 and -195.51 ps, and no pairing of their
+data and clock arrivals gives the view's -270.58 ps, read from its table at zero slew. The
+difference lies in how the model's arcs were characterized and was not traced further.
 
 Bad views
 ---------

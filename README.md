@@ -129,7 +129,7 @@ PASS at every level counts as signed off.
   from two runs).
 - The top's Liberty views hold the functional mode only, with the AXI4-Lite arcs against `clk`,
   and are up to 19.2 ps pessimistic against the netlist on hold at the slow corner
-  (top_views_2); why was not traced. The port constraints of both levels read the mean clock
+  (top_views_2), from the model's characterization, which was not traced further. The port constraints of both levels read the mean clock
   arrival from the sign-off environment, which the hand-off does not hold.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
