@@ -3,9 +3,10 @@ Timing views of the top
 
 The top's abstract and Liberty views are written like the tile's, one corner a session from the
 final layout and its parasitics, with the functional mode's clocks and case analysis and no
-drivers, loads, uncertainty or derates. Each view took about 12 s. The slow view holds 1,796
-setup and hold arcs, 1,604 clock-to-output arcs and ten combinational arcs, from
-``s_axi_aresetn`` to the five AXI4-Lite handshake outputs.
+drivers, loads, uncertainty or derates. Each view took 12 to 15 s. The slow view holds 1,797
+setup and 1,797 hold arcs (one of each on a falling ``tck`` edge, from ``trst_n``), 1,606
+clock-to-output arcs and ten combinational arcs, from ``s_axi_aresetn`` to the five AXI4-Lite
+handshake outputs.
 
 ``scripts/check_views.py`` times every port of the top in OpenSTA twice at each corner: from
 the final netlist with its parasitics, the kit's cells, the tile's views and the SRAM's view,
