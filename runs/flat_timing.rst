@@ -306,4 +306,6 @@ tile's netlist. Its func session at the slow corner reported 40 pins over their 
 of the eight tiles the root's output and the inputs of the four buffers below it, up to
 401.2 ps) and failed. It also failed on setup (-185.0 ps) and hold (-57.3 ps), from the late tile
 clock. The five other cases were caught again on the new script, the two with sessions
-(``unannotated`` and ``unclocked``) in one run beside CI.
+(``unannotated`` and ``unclocked``) in one run beside CI, and all six were caught in one run of
+``make flat-timing-test FLAT_TEST_ARGS=--session`` (36 minutes) once the test shared its case
+runner with the views test.
