@@ -247,26 +247,28 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) BLOCK=zcull_tile final views
 	signoff run signoff/zcull_tile.toml $(SIGNOFF_ARGS)
-	$(MAKE) BLOCK=zcull_tile equiv scan-sim
+	$(MAKE) BLOCK=zcull_tile equiv scan-sim handoff-sdc
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
-	$(MAKE) BLOCK=zcull equiv scan-sim views views-check
+	$(MAKE) BLOCK=zcull equiv scan-sim views views-check handoff-sdc
 	$(MAKE) xprop bist-sim targets flat-timing
 
 # hand-off views of both levels in one folder, with their digests
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff:
-	$(MAKE) BLOCK=zcull_tile final views
-	$(MAKE) BLOCK=zcull final views
+	$(MAKE) BLOCK=zcull_tile final views handoff-sdc
+	$(MAKE) BLOCK=zcull final views handoff-sdc
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/zcull $(HANDOFF)/zcull_tile $(HANDOFF)/doc
+	mkdir -p $(HANDOFF)/zcull/constraints $(HANDOFF)/zcull_tile/constraints $(HANDOFF)/doc
 	cp build/zcull/final/zcull.gds build/zcull/final/zcull.v build/zcull/final/zcull.spef \
 	  build/zcull/views/*.lef build/zcull/views/*.lib $(HANDOFF)/zcull
-	cp -r constraints/zcull $(HANDOFF)/zcull/constraints
+	cp build/zcull/handoff_sdc/zcull_*.sdc $(HANDOFF)/zcull/constraints
+	cp -r constraints/zcull $(HANDOFF)/zcull/constraints/source
 	cp build/zcull_tile/final/zcull_tile.gds build/zcull_tile/final/zcull_tile.v \
 	  build/zcull_tile/final/zcull_tile.spef build/zcull_tile/views/*.lef build/zcull_tile/views/*.lib $(HANDOFF)/zcull_tile
-	cp -r constraints/zcull_tile $(HANDOFF)/zcull_tile/constraints
+	cp build/zcull_tile/handoff_sdc/zcull_tile_*.sdc $(HANDOFF)/zcull_tile/constraints
+	cp -r constraints/zcull_tile $(HANDOFF)/zcull_tile/constraints/source
 	cp doc/scan_chains.rst doc/bist_instructions.rst doc/integration.rst doc/interface.rst $(HANDOFF)/doc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
@@ -278,6 +280,15 @@ views-check:
 	$(VIEWS_CHECK_LIBS) python3 scripts/check_views.py --out build/checks/views --jobs 6 --threads 2
 views-test:
 	$(VIEWS_CHECK_LIBS) python3 tests/views/bad_input.py --threads 2
+
+# each mode's constraints resolved for the hand-off at every corner, timed against their
+# sources, and fed bad files
+.PHONY: handoff-sdc handoff-sdc-test
+HANDOFF_SDC_JOBS ?= 6
+handoff-sdc:
+	python3 scripts/handoff_sdc.py --block $(BLOCK) --jobs $(HANDOFF_SDC_JOBS) --threads 2
+handoff-sdc-test:
+	python3 tests/handoff_sdc/bad_input.py --threads 2
 
 # targets that the sign-off command does not measure, on the final layouts of both levels
 .PHONY: targets targets-test

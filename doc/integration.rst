@@ -174,8 +174,10 @@ Liberty                             ``zcull_tile`` timing model at the slow, typ
 netlists                            the routed netlists of the top and the tile
 SPEF                                parasitics of both levels, one file each, since the kit
                                     has one set of extraction rules for every corner
-SDC                                 one file per mode: func, shift, capture and bist for the
-                                    top, func, shift and capture for the tile
+SDC                                 one file per mode and corner: func, shift, capture and
+                                    bist for the top, func, shift and capture for the tile,
+                                    at the slow, typical and fast corners, resolved on the
+                                    final layout; the project's own files beside them
 scan chain table                    the 16 chains with their ports, lengths, segments and
                                     order (Scan chains)
 BIST instruction table              the TAP instructions, the run sequence and the status
@@ -185,12 +187,26 @@ BIST instruction table              the TAP instructions, the run sequence and t
 The Makefile builds every view from a clean checkout, and ``make handoff`` collects them in
 ``build/handoff`` with a list of SHA-256 digests. The GDS, netlist and SPEF of each level come
 from its final stage, and each level's LEF and Liberty from its final layout, one corner a
-session. Both final layouts have passed sign-off. The SDC files of both levels are in the
-checkout, and each mode's file reads the shared clock, port and environment files beside it.
-The port files take ``at_mean_arrival`` from the sign-off environment's ``sdc.tcl``, which is not
-part of the hand-off. It sets each port's delay from the mean clock arrival at the port
-registers, as the budgets are defined, so a timer without it must be given that arrival for
-``clk``, ``axi_clk`` and ``tck`` at each corner.
+session. Both final layouts have passed sign-off.
+
+The project's SDC files (``constraints/source`` in the hand-off) read shared clock, port and
+environment files, and their port files take ``at_mean_arrival`` from the sign-off environment's
+``sdc.tcl``, which is not part of the hand-off. It counts each port's delay from the clock pin
+of the register nearest to the layout's mean clock arrival, as the budgets are defined, and
+that register differs by corner. ``make handoff-sdc`` therefore reads each mode's file on the
+final netlist and parasitics at each corner, in OpenSTA with the sign-off environment, and
+writes it out with every value and that register named (``-reference_pin``): one
+self-contained file for each mode and corner, ``BLOCK_MODE_CORNER.sdc``, in ps and fF. The
+exceptions' written reasons stay in the project's files. The same target then reads each
+resolved file alone, in a session without the sign-off environment, and compares: the setup
+and hold slack of every endpoint and every input must agree within 0.001 ps, and the file
+written out again must give the same text, which also holds constraints that no slack shows.
+A file that sources anything or names the sign-off environment fails. Read each file in a
+timing session of its own corner: with two corners loaded, OpenSTA mixes them in the latency of
+the generated ``axi_clk``. ``make handoff-sdc-test``
+feeds the check five bad files (a moved reference register, a dropped input delay, a dropped
+case analysis, the helper sourced again, a missing file), each of which must fail. The record
+"Hand-off constraints" gives the figures.
 The scan chain table is generated from the placement reports (``make chain-table``).
 
 Timing model of the block

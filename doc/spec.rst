@@ -836,6 +836,9 @@ flat timing across both levels                     meets in every mode at both c
 top views for chip integration                     LEF and Liberty at three corners, never more
                                                    than 0.24 ps optimistic against the netlist
                                                    (top_views_2)
+hand-off constraints                               one resolved file per mode and corner at both
+                                                   levels, every slack equal to the project's
+                                                   files (handoff_sdc_1, handoff_sdc_2)
 release run from a clean checkout                  SIGNOFF PASS at both levels under the release
                                                    bars, same layouts (commit f45a612)
 =================================================  =================================================

@@ -34,7 +34,7 @@ function_runs=$!
 # tile: full flow to its routed layout and views
 step make BLOCK=zcull_tile route final views check early
 step python3 scripts/check_stage.py zcull_tile route
-step make BLOCK=zcull_tile equiv scan-sim
+step make BLOCK=zcull_tile equiv scan-sim handoff-sdc handoff-sdc-test
 
 # top: through detailed routing, the ECO on the extracted routes and the final layout
 step make BLOCK=zcull eco ir check early
@@ -42,7 +42,7 @@ step python3 scripts/check_stage.py zcull cts
 step python3 scripts/check_stage.py zcull route
 step python3 scripts/check_stage.py zcull eco
 step make BLOCK=zcull final equiv scan-sim
-step make BLOCK=zcull views views-check views-test
+step make BLOCK=zcull views views-check views-test handoff-sdc
 step make bist-sim bist-faults targets targets-test
 
 # the mutants proved equal to the RTL after reset

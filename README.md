@@ -59,8 +59,13 @@ What is closed:
   integration, timed port by port against the final netlist (`make views-check`: never more than
   0.24 ps optimistic and up to 19.2 ps pessimistic, run top_views_2, recorded in "Timing views
   of the top");
+- self-contained constraints for the hand-off, one file for each mode and corner of both levels,
+  resolved on the final layout with the register at the mean clock arrival named, and timed
+  against the project's files: every endpoint's and input's slack equal in all 21 files (`make
+  handoff-sdc`, runs handoff_sdc_1 and handoff_sdc_2, recorded in "Hand-off constraints");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
-  `make views-test`, `make checks-test`, and the stuck bits of `make bist-faults`; `runs/own_checks.rst`).
+  `make views-test`, `make handoff-sdc-test`, `make checks-test`, and the stuck bits of `make
+  bist-faults`; `runs/own_checks.rst`).
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
@@ -129,8 +134,11 @@ PASS at every level counts as signed off.
   from two runs).
 - The top's Liberty views hold the functional mode only, with the AXI4-Lite arcs against `clk`,
   and are up to 19.2 ps pessimistic against the netlist on hold at the slow corner
-  (top_views_2), from the model's characterization, which was not traced further. The port constraints of both levels read the mean clock
-  arrival from the sign-off environment, which the hand-off does not hold.
+  (top_views_2), from the model's characterization, which was not traced further.
+- The project's constraint files read the mean clock arrival from the sign-off environment.
+  The hand-off carries resolved files instead, which hold no comments, so the exceptions'
+  written reasons are in the project's files beside them; the resolved files were read by
+  OpenSTA only.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
   before its first bench run; the same step run again passed.
@@ -153,9 +161,10 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
-| `make targets-test`, `make flat-timing-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
+| `make targets-test`, `make flat-timing-test`, `make handoff-sdc-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
-| `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, SDC, chain and BIST tables) in `build/handoff`, with their digests |
+| `make handoff-sdc BLOCK=...` | each mode's constraints resolved on the final layout at every corner for the hand-off, and timed against the project's files |
+| `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, resolved SDC per mode and corner, chain and BIST tables) in `build/handoff`, with their digests |
 | `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
