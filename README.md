@@ -21,10 +21,10 @@ each recorded in `runs/signoff.csv` with `--record`. On `top_final_13` setup hol
 and hold with +7.2 ps in every mode and corner, and every register on a port path lies within
 the 34.5 ps that the sign-off allows of the mean clock arrival. The run before it,
 `top_signoff_4` on `top_final_12`, had failed only there (48 registers up to 44.8 ps early);
-see `runs/top_signoff.rst`.
+see the record "Sign-off runs of the top".
 
 A release run from a clean clone of commit f45a612 (`make signoff SIGNOFF_ARGS="--release -j 6"`,
-`runs/release.rst`) rebuilt both final layouts to the same DEFs and gave SIGNOFF PASS at both
+record "Release run from a clean checkout") rebuilt both final layouts to the same DEFs and gave SIGNOFF PASS at both
 levels under the release bars, every recorded figure matching, and the project's own checks in
 it passed.
 
@@ -65,7 +65,7 @@ What is closed:
   handoff-sdc`, runs handoff_sdc_1 and handoff_sdc_2, recorded in "Hand-off constraints");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
   `make views-test`, `make handoff-sdc-test`, `make checks-test`, and the stuck bits of `make
-  bist-faults`; `runs/own_checks.rst`).
+  bist-faults`; record "Own checks on bad inputs").
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
@@ -75,30 +75,35 @@ its slew limit (top_flat_13c). CI passed on commit 5f1d1c6 in a clean clone with
 (14 steps in 1,599 s, the top's views and their check, the 32 BIST fault runs and the mutant
 proofs among them), rebuilding both levels to the same DEFs. The sign-off's function groups run
 beside the flow, which took CI from about 2,000 s to 1,400 s before the views' step was added.
-`runs/top_timing_closure.rst` records how the top's timing came from -217 ps to met, and
-`runs/top_signoff.rst` the sign-off runs of the top.
+The record "Top timing closure" shows how the top's timing came from -217 ps to met, and
+"Sign-off runs of the top" the sign-off runs of the top.
 
 ## Targets and results
 
-| target | limit | tile | top |
-|---|---|---|---|
-| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.99 ps (top_el_13, top_signoff_5); -0.2 ps in the flow (pending) |
-| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) |
-| slew | 320 ps | met | met (top_el_13) |
-| port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) |
-| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13c, PASS) |
-| slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13c) |
-| skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) |
-| SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip |
-| hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip |
-| static IR drop at peak | 0.4% tile, 2.0% top (3% for both at 1.25 times peak) | 0.11% (sign-off workload) | 1.12% VDD, 1.21% VSS (top_signoff_5, workload); both levels 1.66% at 1.25 times peak |
-| scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist |
-| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) |
-| throughput | 99% or more | | 99.9% (workload run) |
-| record loop | at most 10 cycles | | 8 cycles |
-| tile utilization | 72% | 73.6% routed | |
-| channels between tiles | at most 8 um | | 7.776 um |
-| detailed routing | no violation | 0 | 0 |
+Tile figures come from its recorded sign-off run on the files of commit d84d918 and from its
+final layout of those files. Top figures come from the layout `top_final_13`, built from the
+files of commit e6a19f9, and the runs named in each row; the top's whole sign-off run
+`top_signoff_5` ran on the files of commit ae7d336, whose layout inputs are those of e6a19f9.
+
+| target | limit | tile | top | run (commit of its files) |
+|---|---|---|---|---|
+| setup, all modes, SS 0.63 V 100 C | 0 or more | +21 ps (sign-off) | +0.99 ps (top_el_13, top_signoff_5); -0.2 ps in the flow (pending) | tile sign-off (d84d918); top_el_13 (e6a19f9), top_signoff_5 (ae7d336) |
+| hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) | as above |
+| slew | 320 ps | met | met (top_el_13) | as above |
+| port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) | as above |
+| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13c, PASS) | top_flat_13c (script of 1b242d6, layouts of e6a19f9 and d84d918) |
+| slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13c) | top_flat_13c (1b242d6) |
+| skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) | top_flat_13 (layouts of e6a19f9 and d84d918) |
+| SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip | `make targets` on both final layouts (e6a19f9, d84d918) |
+| hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip | as above |
+| static IR drop at peak | 0.4% tile, 2.0% top (3% for both at 1.25 times peak) | 0.11% (sign-off workload) | 1.12% VDD, 1.21% VSS (top_signoff_5, workload); both levels 1.66% at 1.25 times peak | tile sign-off (d84d918), top_signoff_5 (ae7d336) |
+| scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist | `make targets`, `make scan-sim` on both final layouts (e6a19f9, d84d918) |
+| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) | top_final_13 (e6a19f9); CI of 5f1d1c6 |
+| throughput | 99% or more | | 99.9% (workload run) | top_signoff_5 bench group (RTL of 0a67f4a) |
+| record loop | at most 10 cycles | | 8 cycles | RTL of 0a67f4a |
+| tile utilization | 72% | 73.6% routed | | `make targets` (d84d918) |
+| channels between tiles | at most 8 um | | 7.776 um | `make targets` (e6a19f9) |
+| detailed routing | no violation | 0 | 0 | tile sign-off (d84d918), top_signoff_5 (ae7d336) |
 
 The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and
 1.95% on VSS. The sign-off's, with each tile at the 20.1 mW of its own workload run, reads 1.12%
@@ -117,7 +122,7 @@ PASS at every level counts as signed off.
   routed netlist instead (`make bist-faults`, one stuck bit in each macro in turn).
 - The ECO's results move by tens of picoseconds with any change to the nets that it routes again,
   so the top's timing closure rests on one draw (top_eco_13, +0.99 ps at sign-off);
-  `runs/top_timing_closure.rst` has the runs that went the other way.
+  the record "Top timing closure" has the runs that went the other way.
 - Flat timing of `top_final_13` (top_flat_13) passed shift mode with 224 endpoints untimed: the
   timer passes no clock through the AXI4-Lite clock gate while the mode holds its test enable at
   1. The flow's timer and the sign-off time those registers. The script now releases such an
@@ -147,7 +152,7 @@ PASS at every level counts as signed off.
 
 The project needs the machine's installed tools: the sign-off command `signoff`, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and KLayout, and the
-synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with
+synthesis, place-and-route, simulation and equivalence tools that the document "Tools" (in `tools/`) lists with
 their versions. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
@@ -165,7 +170,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make handoff-sdc BLOCK=...` | each mode's constraints resolved on the final layout at every corner for the hand-off, and timed against the project's files |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, resolved SDC per mode and corner, chain and BIST tables) in `build/handoff`, with their digests |
-| `make chain-table` | the chain table of the hand-off (`doc/scan_chains.rst`) from the placement reports |
+| `make chain-table` | the chain table of the hand-off ("Scan chains") from the placement reports |
 | `make picture BLOCK=... [PICTURE_STAGE=route]` | the layout pictures above |
 
 Stages are `synth floorplan scan place cts route eco final views` (the ECO stage at the top
