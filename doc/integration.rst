@@ -192,21 +192,21 @@ session. Both final layouts have passed sign-off.
 The project's SDC files (``constraints/source`` in the hand-off) read shared clock, port and
 environment files, and their port files take ``at_mean_arrival`` from the sign-off environment's
 ``sdc.tcl``, which is not part of the hand-off. It counts each port's delay from the clock pin
-of the register nearest to the layout's mean clock arrival, as the budgets are defined, and
-that register differs by corner. ``make handoff-sdc`` therefore reads each mode's file on the
-final netlist and parasitics at each corner, in OpenSTA with the sign-off environment, and
-writes it out with every value and that register named (``-reference_pin``): one
-self-contained file for each mode and corner, ``BLOCK_MODE_CORNER.sdc``, in ps and fF. The
-exceptions' written reasons stay in the project's files. The same target then reads each
-resolved file alone, in a session without the sign-off environment, and compares: the setup
-and hold slack of every endpoint and every input must agree within 0.001 ps, and the file
-written out again must give the same text, which also holds constraints that no slack shows.
-A file that sources anything or names the sign-off environment fails. Read each file in a
-timing session of its own corner: with two corners loaded, OpenSTA mixes them in the latency of
-the generated ``axi_clk``. ``make handoff-sdc-test``
-feeds the check five bad files (a moved reference register, a dropped input delay, a dropped
-case analysis, the helper sourced again, a missing file), each of which must fail. The record
-"Hand-off constraints" gives the figures.
+of the register nearest to the layout's mean clock arrival, as the budgets are defined, and that
+register differs by corner. ``make handoff-sdc`` therefore reads each mode's file on the final
+netlist and parasitics at each corner, in OpenSTA with the sign-off environment, and writes it
+out with every value and that register named (``-reference_pin``): one self-contained file for
+each mode and corner, ``BLOCK_MODE_CORNER.sdc``, in ps and fF. The exceptions' written reasons
+stay in the project's files. The same target then reads each resolved file alone, in a session
+without the sign-off environment, and compares: the setup and hold slack of every endpoint and
+every input must agree within 0.001 ps, and the file written out again must give the same text,
+which also holds constraints that no slack shows. A file that sources anything or names the
+sign-off environment fails. Read each file in a timing session of its own corner: with two
+corners loaded, OpenSTA mixes them in the latency of the generated ``axi_clk``.
+``make handoff-sdc-test`` feeds the check five bad files (a moved reference register, a dropped input
+delay, a dropped case analysis, the helper sourced again, a missing file), each of which must
+fail. The record "Hand-off constraints" gives the figures.
+
 The scan chain table is generated from the placement reports (``make chain-table``).
 
 Timing model of the block
