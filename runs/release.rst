@@ -1,21 +1,67 @@
 Release run from a clean checkout
 =================================
 
-The release run rebuilt both levels from a fresh clone of commit f45a612 and ran the sign-off
-command with its release bars, which also compare every recorded figure with
-``runs/signoff.csv``:
+Each release run rebuilds both levels from a fresh clone and runs the sign-off command with its
+release bars, which also compare every recorded figure with ``runs/signoff.csv``, followed by
+the project's own checks:
 
 ::
 
   make signoff SIGNOFF_ARGS="--release -j 6"
 
-It started at 22:46 and ended at 01:32 (165.7 minutes), with the flow at 8 threads. Other runs
-shared the machine for most of its length. The flow rebuilt each level's final layout to the same DEF
-as the layouts that had been signed off before: ``4e15be86...`` for the tile and ``120e7c8a...``
-for the top (top_final_13).
+Commit 959fd30
+--------------
 
-Results
--------
+The second release run, from a fresh clone of commit 959fd30, started at 06:22 and ended at
+08:29 (126 minutes), with the flow at 8 threads and other runs beside it for about 40 minutes
+(peak memory 17.4 GB). It rebuilt both final layouts to the same DEFs as before,
+``4e15be86...`` for the tile and ``120e7c8a...`` for the top (top_final_13), and every step
+passed. Since the first release run, ``make signoff`` also times the top's views against its
+netlist, and flat timing fails on an unconstrained endpoint and on any pin of either level over
+its slew limit.
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 27 groups pass, 28 recorded figures
+                                   within the record's bar
+tile equivalence and scan shift    pass (2 chains of 3,290 flops)
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass, 29 recorded figures
+                                   within the record's bar, 82 minutes
+top equivalence and scan shift     pass (16 chains of 4,545 and 4,546 flops)
+top views against the netlist      pass, 5,230 checks a corner, optimistic by 0.24 ps
+                                   at most and pessimistic by up to 19.18 ps
+no unknown control output          pass, four runs of 600 cycles
+BIST on the final netlist          pass, through the TAP and over AXI4-Lite
+targets                            all 9 met, as in the target record
+flat timing                        pass, setup +1.6 ps and hold +2.8 ps in every mode,
+                                   no endpoint unconstrained, no pin over its slew
+                                   limit (worst clock pin 120.9 ps at SS)
+=================================  ===================================================
+
+The top's last lines:
+
+::
+
+  PASS  clocks       41 of 41 items passed, 4890 s
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hand-off constraints (record "Hand-off constraints") joined ``make signoff`` after this
+commit and were not part of this run; they were run on the same layouts on their own. The BIST
+fault runs, the mutant proofs and the bad-input tests run in CI or by hand, not in ``make
+signoff``.
+
+Commit f45a612
+--------------
+
+The first release run, from a fresh clone of commit f45a612, started at 22:46 and ended at 01:32
+(165.7 minutes), with the flow at 8 threads. Other runs shared the machine for most of its
+length. The flow rebuilt each level's final layout to the same DEF as the layouts that had been
+signed off before: ``4e15be86...`` for the tile and ``120e7c8a...`` for the top (top_final_13).
+
+Results of f45a612
+~~~~~~~~~~~~~~~~~~
 
 =================================  ===================================================
 step                               result
@@ -51,8 +97,8 @@ endpoints (see the flat timing record, top_flat_13b). The
 script of commit 2c0c01e, run afterwards on the release's own sign-off outputs, passed as well,
 with no unconstrained endpoint in any mode and the same slack in every mode and corner.
 
-Not run
--------
+Not run in f45a612
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` leaves out the checks that CI runs on every landing or that are run by hand:
 the BIST fault runs, the mutant proofs and the bad-input tests of the target and flat timing
