@@ -47,7 +47,7 @@ corner and its worst hold slack +7.17 ps at the fast, in every mode but shift (s
 against the sign-off's +0.99 ps and +7.2 ps on its own. The flow's timer reads -0.2 ps on the
 same extraction (top_final_13, listed in the pending file): on the worst path, from
 ``sc_ready[3]`` to record path 3's ``out_transfer[50]``, the reference register's arrival is
-0.1 ps later there and the nine cells of the data path take 0.5 ps more.
+0.1 ps later there and the nine cells of the data path take 0.4 ps more.
 
 With the slow and fast corners loaded in one session, a probe on the same files read -58 ps of
 setup and -122 ps of hold on ``axi_clk``, which the divider's clock gate generates: the timer
