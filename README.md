@@ -68,7 +68,8 @@ What is closed:
   handoff-sdc`, runs handoff_sdc_1 and handoff_sdc_2, recorded in "Hand-off constraints");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
   `make views-test`, `make handoff-sdc-test`, `make checks-test`, and the stuck bits of `make
-  bist-faults`; record "Own checks on bad inputs").
+  bist-faults`), as the records "Targets outside the sign-off command", "Flat timing of the
+  top", "Timing views of the top", "Hand-off constraints" and "Own checks on bad inputs" show.
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
