@@ -190,12 +190,12 @@ link to a cache folder.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `lib/` (SRAM, clock gate, synchronizer and fixed buffer wrappers) |
 | `models/` | the simulation model of the 64x64 register file macro |
 | `tb/` | the self-checking testbench and reference model |
-| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target and flat timing checks |
+| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target, flat timing, views and hand-off constraints checks |
 | `model/` | Murphi models of the record path |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
 | `tools/` | tool command lines, synthesis script, hooks and versions |
-| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, chain table, GDS merge, layout picture |
+| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, the views check, the hand-off constraints, chain table, GDS merge, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, and the chain and BIST instruction tables |
 | `runs/` | the run table and the records of runs that decided something |
