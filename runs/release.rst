@@ -9,6 +9,33 @@ the project's own checks:
 
   make signoff SIGNOFF_ARGS="--release -j 6"
 
+Commit f6fb20f
+--------------
+
+The third release run, from a fresh clone of commit f6fb20f, is the first in which ``make
+signoff`` also resolves and checks the hand-off constraints of both levels. It started at 09:09 and ended
+at 12:11 (182 minutes, the flow at 8 threads, no other run on the machine). It rebuilt both final layouts to
+the same DEFs as before, ``4e15be86...`` and ``120e7c8a...``.
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 27 groups pass, 28 recorded figures
+                                   within the record's bar
+tile equivalence and scan shift    pass (2 chains of 3,290 flops)
+tile hand-off constraints          pass, 9 of 9 files time as their sources
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass, 29 recorded figures
+                                   within the record's bar, 111 minutes
+top equivalence and scan shift     pass (16 chains of 4,545 and 4,546 flops)
+top views against the netlist      pass, optimistic by 0.24 ps at most
+top hand-off constraints           pass, 12 of 12 files time as their sources
+no unknown control output          pass, four runs of 600 cycles
+BIST on the final netlist          pass, through the TAP and over AXI4-Lite
+targets                            all 9 met
+flat timing                        pass, setup +1.6 ps and hold +2.8 ps in every mode,
+                                   worst clock pin 120.9 ps at SS
+=================================  ===================================================
+
 Commit 959fd30
 --------------
 
