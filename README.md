@@ -23,13 +23,12 @@ the 34.5 ps that the sign-off allows of the mean clock arrival. The run before i
 `top_signoff_4` on `top_final_12`, had failed only there (48 registers up to 44.8 ps early);
 see the record "Sign-off runs of the top".
 
-The latest release run, from a clean clone of commit f6fb20f, passed in the same way in 182
-minutes with the hand-off constraints of both levels in it. The one before, of commit 959fd30
-(`make signoff SIGNOFF_ARGS="--release -j 6"`, 126 minutes, record "Release run from a clean
-checkout"), rebuilt both final layouts to
-the same DEFs and gave SIGNOFF PASS at both levels under the release bars, every recorded figure
-matching, and every own check in it passed, the views check and the slew in flat timing among
-them. The first, of commit f45a612, had done the same.
+The latest release run, from a clean clone of commit f6fb20f
+(`make signoff SIGNOFF_ARGS="--release -j 6"`, 182 minutes, record "Release run from a clean
+checkout"), rebuilt both final layouts to the same DEFs and gave SIGNOFF PASS at both levels
+under the release bars, every recorded figure matching, and every own check in it passed, the
+views check, the slew in flat timing and the hand-off constraints of both levels among them.
+The release runs of commits f45a612 and 959fd30 had done the same with fewer own checks.
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
