@@ -247,7 +247,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) BLOCK=zcull_tile final views
 	signoff run signoff/zcull_tile.toml $(SIGNOFF_ARGS)
-	$(MAKE) BLOCK=zcull_tile equiv scan-sim handoff-sdc
+	$(MAKE) BLOCK=zcull_tile equiv scan-sim views-check handoff-sdc
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
 	$(MAKE) BLOCK=zcull equiv scan-sim views views-check handoff-sdc
@@ -272,12 +272,18 @@ handoff:
 	cp doc/scan_chains.rst doc/bist_instructions.rst doc/integration.rst doc/interface.rst $(HANDOFF)/doc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-# the top's views timed against its netlist at every corner, and fed bad views
+# a level's views timed against its netlist at every corner, and the top's fed bad views
 .PHONY: views-check views-test
-VIEWS_CHECK_LIBS = SLOW_MACRO_LIBS="$(strip $(zcull_MACRO_LIBS))" \
-  TYPICAL_MACRO_LIBS="$(strip $(zcull_TYPICAL_MACRO_LIBS))" FAST_MACRO_LIBS="$(strip $(zcull_FAST_MACRO_LIBS))"
+VIEWS_CHECK_LIBS = SLOW_MACRO_LIBS="$(strip $($(BLOCK)_MACRO_LIBS))" \
+  TYPICAL_MACRO_LIBS="$(strip $($(BLOCK)_TYPICAL_MACRO_LIBS))" FAST_MACRO_LIBS="$(strip $($(BLOCK)_FAST_MACRO_LIBS))"
+zcull_VIEWS_CHECK := --out build/checks/views
+# the tile's views constraints set its clock alone and hold no port
+zcull_tile_VIEWS_CHECK := --out build/checks/views_tile --clocks clk:690 --cases
 views-check:
-	$(VIEWS_CHECK_LIBS) python3 scripts/check_views.py --out build/checks/views --jobs 6 --threads 2
+	$(VIEWS_CHECK_LIBS) python3 scripts/check_views.py --block $(BLOCK) \
+	  --netlist $(B)/final/$(BLOCK).v --spef $(B)/final/$(BLOCK).spef --views $(B)/views \
+	  --sdc $(VIEWS_SDC) $($(BLOCK)_VIEWS_CHECK) --jobs 6 --threads 2
+views-test: BLOCK = zcull
 views-test:
 	$(VIEWS_CHECK_LIBS) python3 tests/views/bad_input.py --threads 2
 

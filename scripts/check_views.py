@@ -21,6 +21,10 @@ def parse_arguments():
     parser.add_argument("--spef", default="build/zcull/final/zcull.spef")
     parser.add_argument("--views", default="build/zcull/views")
     parser.add_argument("--sdc", default="constraints/views/zcull.sdc")
+    parser.add_argument("--clocks", nargs="+", default=["clk:690", "tck:20000"],
+                        help="the view side's clocks, as port:period, which the views' constraints set")
+    parser.add_argument("--cases", nargs="*", default=["scan_en", "scan_in*"],
+                        help="ports that the views' constraints hold at 0, held so on the view side too")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps that a view may be optimistic")
     parser.add_argument("--out", default="build/checks/views")
@@ -189,7 +193,8 @@ def main():
         plan.append(("block", corner, {"VIEWS_LIBS": " ".join(cells + macros), "VIEWS_NETLIST": args.netlist,
                                        "VIEWS_TOP": args.block, "VIEWS_SPEF": args.spef, "VIEWS_SDC": args.sdc}))
         plan.append(("view", corner, {"VIEWS_LIBS": view, "VIEWS_NETLIST": str(wrapper),
-                                      "VIEWS_TOP": f"{args.block}_view_check"}))
+                                      "VIEWS_TOP": f"{args.block}_view_check",
+                                      "VIEWS_CLOCKS": " ".join(args.clocks), "VIEWS_CASES": " ".join(args.cases)}))
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         sessions = dict(zip([(side, corner) for side, corner, _ in plan],

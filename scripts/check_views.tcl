@@ -15,10 +15,13 @@ if {$side eq "block"} {
   read_spef $::env(VIEWS_SPEF)
   read_sdc $::env(VIEWS_SDC)
 } else {
-  create_clock -name clk -period 690 [get_ports clk]
-  create_clock -name tck -period 20000 [get_ports tck]
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_in*]
+  foreach clock $::env(VIEWS_CLOCKS) {
+    lassign [split $clock :] name period
+    create_clock -name $name -period $period [get_ports $name]
+  }
+  foreach pattern $::env(VIEWS_CASES) {
+    set_case_analysis 0 [get_ports $pattern]
+  }
 }
 
 # the same budgets on both sides: every port at its clock's edge, with no driver or load
@@ -35,9 +38,13 @@ foreach port [all_outputs] {
   }
 }
 set_input_delay 0 -clock clk $data_inputs
-set_input_delay 0 -clock tck [get_ports {tdi tms trst_n}]
 set_output_delay 0 -clock clk $data_outputs
-set_output_delay 0 -clock tck [get_ports tdo]
+# the TAP's ports, where the block has them
+set tap_inputs [get_ports -quiet {tdi tms trst_n}]
+if {[llength $tap_inputs] > 0} {
+  set_input_delay 0 -clock tck $tap_inputs
+  set_output_delay 0 -clock tck [get_ports tdo]
+}
 set_propagated_clock [all_clocks]
 
 set results [open $output w]

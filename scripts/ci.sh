@@ -46,7 +46,7 @@ background functions function_runs
 # tile: full flow to its routed layout and views
 step make BLOCK=zcull_tile route final views check early
 step python3 scripts/check_stage.py zcull_tile route
-step make BLOCK=zcull_tile equiv scan-sim
+step make BLOCK=zcull_tile equiv scan-sim views-check
 # the tile's hand-off constraints, one session at a time beside the top's flow
 background handoff make BLOCK=zcull_tile handoff-sdc handoff-sdc-test HANDOFF_SDC_JOBS=1
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -13,8 +14,17 @@ BLOCK = "zcull"
 PIN = "rast_valid[0]"
 
 
-def run(arguments):
-    result = subprocess.run([sys.executable, str(DRIVER)] + arguments, capture_output=True, text=True)
+# The tile's case times the tile's netlist and views, which read no macro.
+TILE = "zcull_tile"
+TILE_PIN = "blk_valid"
+TILE_ARGUMENTS = ["--block", TILE, "--netlist", f"build/{TILE}/final/{TILE}.v", "--spef", f"build/{TILE}/final/{TILE}.spef",
+                  "--sdc", f"constraints/{TILE}/views.sdc", "--clocks", "clk:690", "--cases"]
+TILE_ENVIRONMENT = {"SLOW_MACRO_LIBS": "", "TYPICAL_MACRO_LIBS": "", "FAST_MACRO_LIBS": ""}
+
+
+def run(arguments, environment=None):
+    result = subprocess.run([sys.executable, str(DRIVER)] + arguments, capture_output=True, text=True,
+                            env=None if environment is None else os.environ | environment)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -27,34 +37,40 @@ def views_copy(views, folder, keep):
     return folder
 
 
-def expect(passed, copy, out, patterns, what, corners=("slow",)):
+def expect(passed, copy, out, patterns, what, corners=("slow",), environment=None):
     # the check on the bad views must fail with each of the given lines
-    status, output = run(passed + ["--views", str(copy), "--corners", *corners, "--out", str(out)])
+    status, output = run(passed + ["--views", str(copy), "--corners", *corners, "--out", str(out)], environment)
     for pattern in patterns:
         if not re.search(pattern, output, re.MULTILINE):
             return f"no {what} reported: {output[-400:]}"
     return None if status != 0 else "exit status 0"
 
 
-def optimistic_arc(views, folder, passed):
+def optimistic_arc(views, folder, passed, block=BLOCK, pin=PIN, environment=None):
     # the view's setup arc of one input made 20 ps smaller than the block needs
-    name = f"{BLOCK}_slow.lib"
-    copy = views_copy(views, folder / "optimistic", {name})
+    name = f"{block}_slow.lib"
+    copy = views_copy(views, folder / f"optimistic_{block}", {name})
     text = (Path(views) / name).read_text()
-    start = text.find(f'pin("{PIN}")')
+    start = text.find(f'pin("{pin}")')
     setup = text.find("timing_type : setup_rising;", start)
     if start < 0 or setup < 0:
-        return f"no setup arc of {PIN} in {name}"
+        return f"no setup arc of {pin} in {name}"
     ends = [at for at in (text.find("timing()", setup), text.find("pin(", setup)) if at >= 0]
     end = min(ends) if ends else len(text)
 
     def shifted(match):
         return ",".join(f"{float(value) - 20:.2f}" for value in match.group(1).split(","))
 
-    block = re.sub(r'(?<=")([-\d.,]+)(?=")', shifted, text[setup:end])
-    (copy / name).write_text(text[:setup] + block + text[end:])
-    return expect(passed, copy, folder / "optimistic_out",
-                  [rf"^FAIL slow: {re.escape(PIN)} setup: block \S+ ps, view \S+ ps$"], f"optimistic setup at {PIN}")
+    arc = re.sub(r'(?<=")([-\d.,]+)(?=")', shifted, text[setup:end])
+    (copy / name).write_text(text[:setup] + arc + text[end:])
+    return expect(passed, copy, folder / f"optimistic_{block}_out",
+                  [rf"^FAIL slow: {re.escape(pin)} setup: block \S+ ps, view \S+ ps$"], f"optimistic setup at {pin}",
+                  environment=environment)
+
+
+def tile_optimistic_arc(views, folder, passed):
+    # the same on the tile's views, whose check sets its clock alone and holds no port
+    return optimistic_arc(f"build/{TILE}/views", folder, passed + TILE_ARGUMENTS, TILE, TILE_PIN, TILE_ENVIRONMENT)
 
 
 def lef_pin_missing(views, folder, passed):
@@ -83,7 +99,7 @@ def main():
     parser.add_argument("--views", default=f"build/{BLOCK}/views")
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
     args, passed = parser.parse_known_args()
-    return run_cases((missing_view, lef_pin_missing, optimistic_arc), args.keep, "views_bad_",
+    return run_cases((missing_view, lef_pin_missing, optimistic_arc, tile_optimistic_arc), args.keep, "views_bad_",
                      lambda case, folder: case(args.views, folder, passed))
 
 
