@@ -219,3 +219,12 @@ bist-faults:
 .PHONY: mutant-proof
 mutant-proof:
 	bash tools/mutant_proof.sh tests/mutants/cases.txt $(CHECKS)/mutant_proof "$(SLOW_LIBS)" $(CHECK_THREADS)
+
+# The same paths timed by OpenSTA and by the router's timer: the top's hold at one port as the
+# views check times it, and the top with its tiles as netlists under the hand-off constraints.
+# A probe for the record "Two timers compared"; it reads the outputs of flat-timing and handoff-sdc.
+TIMER_PROBE_ARGS ?=
+.PHONY: timer-probe
+timer-probe: $(SRAM_LIB)
+	SLOW_MACRO_LIBS="$(strip $(zcull_MACRO_LIBS))" python3 scripts/timer_probe.py \
+	  --timer opensta=sta --timer router=$(PNR_EXE) --jobs 3 --threads 4 $(TIMER_PROBE_ARGS)
