@@ -207,6 +207,15 @@ corners loaded, OpenSTA mixes them in the latency of the generated ``axi_clk``.
 delay, a dropped case analysis, the helper sourced again, a missing file), each of which must
 fail. The record "Hand-off constraints" gives the figures.
 
+Time the block from the resolved files, also where its tiles are read as netlists. The project's
+own files measure the mean clock arrival again on whatever design they are read with: on the
+flat design the tiles' registers count towards it, and the register chosen lies in a tile.
+Timers differ in the clock arrival that they take at such a reference for an output's setup
+check. OpenSTA takes the late arrival. A timer that takes the early one with common-path
+credit, as the router's timer does, found ``sc_idx[46]`` 20.79 ps short under the project's func
+file read flat, and +2.20 ps to spare under the resolved one, where OpenSTA reads +43.28 ps
+(record "Two timers compared").
+
 The scan chain table is generated from the placement reports (``make chain-table``).
 
 Timing model of the block
@@ -222,14 +231,23 @@ paths of ``clk``, as the block's own constraints do by clocking them with ``axi_
 the five handshake outputs (``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_arready`` and ``s_axi_rvalid``), which are held low while it is asserted. The scan ports
 have no arcs, since the functional mode holds ``scan_en`` and ``scan_in`` low. In the test
-modes the chip times the block from its netlist and parasitics with the block's own constraints.
+modes the chip times the block from its netlist and parasitics with the resolved constraints of
+that mode.
 
 Each arc stands for every path behind its port, so a view may be pessimistic against the
 block's netlist, but must not be optimistic. ``make views-check`` times every port both ways at
 each corner, from the netlist with its parasitics and from the view, with each port at its
 clock's edge and no driver or load. It fails where a view gives more slack than the netlist by
 more than 1 ps, where a port is timed on one side only, or where the LEF's pins differ from the
-netlist's ports.
+netlist's ports. It passes for both levels: the top's views are at most 0.24 ps optimistic and
+19.18 ps pessimistic (top_views_2), the tile's 0.23 ps and 0.63 ps (tile_views_1).
+
+The views were written by the router's timer, which counts the inputs of a cell that share a net
+as switching together, while OpenSTA times one input at a time. Synthesis left 10,682 such
+cells in the top and 3,439 in each tile, and on one of them the router's timer gives a delay
+18.7 ps shorter, which is the top view's largest hold pessimism (record "Two timers compared").
+A chip timer that does the same reads the views as they are; on the flat design under the
+resolved func constraints the two timers' worst setup and hold differ by at most 0.28 ps.
 
 The SRAMs are modelled by a Liberty with a typical corner only, which is derated by 10% at every
 corner. Every timing and power figure that rests on that model is an estimate, and each SRAM is

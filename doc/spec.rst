@@ -824,7 +824,9 @@ step                                               state
 =================================================  =================================================
 record path models                                 every run gives its expected result
 testbench on the RTL                               every run passes, with coverage and mutants
-tile layout, extraction and views                  done; views written from the final parasitics
+tile layout, extraction and views                  done; views written from the final parasitics,
+                                                   within 0.23 ps optimistic and 0.63 ps
+                                                   pessimistic against the netlist (tile_views_1)
 tile sign-off                                      SIGNOFF PASS
 tile equivalence and scan shift simulation         pass on the routed netlist, both chains
 top layout to GDS                                  done (top_final_13), with an ECO stage on

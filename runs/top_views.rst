@@ -1,5 +1,5 @@
-Timing views of the top
-=======================
+Timing views of both levels
+===========================
 
 The top's abstract and Liberty views are written like the tile's, one corner a session from the
 final layout and its parasitics, with the functional mode's clocks and case analysis and no
@@ -54,13 +54,16 @@ the slow corner. Most differences over 5 ps lie on the tile-memory read data
 rasterizer's plane and coverage inputs. At ``rast_dzdy[113]`` the netlist has two hold
 endpoints, slot registers of record path 3 at -251.40 and -195.51 ps, and no pairing of their
 data and clock arrivals gives the view's -270.58 ps, read from its table at zero slew. The
-difference lies in how the model's arcs were characterized and was not traced further.
+record "Two timers compared" traces it to one cell on that path whose two inputs share a net:
+the router's timer, which wrote the views, counts them as switching together, 18.7 ps faster
+than OpenSTA, which times the netlist here. The other differences over 5 ps were not traced
+one by one.
 
 Bad views
 ---------
 
-``make views-test`` (``tests/views/bad_input.py``) gives the check three bad views, and each
-was caught:
+``make views-test`` (``tests/views/bad_input.py``) gave the check three bad views of the top, and
+each was caught (a fourth, of the tile, is under "The tile's views"):
 
 ================  ================================================  ==================================
 case              bad view                                          what the check reported
@@ -71,6 +74,27 @@ lef_pin_missing   ``rast_valid[0]`` under another name in the LEF   no pin ``ras
 optimistic_arc    the slow view's setup arc of ``rast_valid[0]``    setup 887.87 ps in the view
                   made 20 ps smaller                                against 867.78 ps, FAIL
 ================  ================================================  ==================================
+
+The tile's views
+----------------
+
+``make views-check BLOCK=zcull_tile`` times the tile's 773 ports the same way, from its final
+netlist and parasitics and from its views, with the tile's views constraints on the block's side
+(its clock alone, no port held) and the same clock on the view's side. Run tile_views_1, on the
+tile's final layout (files of commit d84d918) with the scripts of commit 719b57b, in 28 s:
+
+=======  =============  ===================  ====================
+corner   checks timed   view optimistic by   view pessimistic by
+=======  =============  ===================  ====================
+slow     1,546          0.23 ps              0.63 ps
+typical  1,546          0.17 ps              0.53 ps
+fast     1,546          0.14 ps              0.44 ps
+=======  =============  ===================  ====================
+
+The tile's views, which the top's sign-off reads, are within 0.63 ps of its netlist on every
+port at every corner. ``make views-test`` adds a fourth bad view, the tile's slow view with the
+setup arc of ``blk_valid`` made 20 ps smaller, and the check failed on it with that port's setup
+(tile_optimistic_arc, caught).
 
 Not checked
 -----------

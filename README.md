@@ -57,10 +57,11 @@ What is closed:
   unknown control output after reset, the targets that the sign-off command does not measure,
   each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`);
-- the top's abstract LEF and Liberty views at the slow, typical and fast corners for chip
-  integration, timed port by port against the final netlist (`make views-check`: never more than
-  0.24 ps optimistic and up to 19.2 ps pessimistic, run top_views_2, recorded in "Timing views
-  of the top");
+- the abstract LEF and Liberty views of both levels at the slow, typical and fast corners for
+  chip integration, timed port by port against each level's final netlist (`make views-check
+  BLOCK=...`: the top's never more than 0.24 ps optimistic and up to 19.18 ps pessimistic, run
+  top_views_2; the tile's, which the top's sign-off reads, within 0.23 ps optimistic and 0.63 ps
+  pessimistic, run tile_views_1; recorded in "Timing views of both levels");
 - self-contained constraints for the hand-off, one file for each mode and corner of both levels,
   resolved on the final layout with the register at the mean clock arrival named, and timed
   against the project's files: every endpoint's and input's slack equal in all 21 files (`make
@@ -68,7 +69,7 @@ What is closed:
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
   `make views-test`, `make handoff-sdc-test`, `make checks-test`, and the stuck bits of `make
   bist-faults`), as the records "Targets outside the sign-off command", "Flat timing of the
-  top", "Timing views of the top", "Hand-off constraints" and "Own checks on bad inputs" show.
+  top", "Timing views of both levels", "Hand-off constraints" and "Own checks on bad inputs" show.
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
@@ -142,8 +143,25 @@ PASS at every level counts as signed off.
   its present content (`make flat-timing-test` shows it fail on a changed digest and on inputs
   from two runs).
 - The top's Liberty views hold the functional mode only, with the AXI4-Lite arcs against `clk`,
-  and are up to 19.2 ps pessimistic against the netlist on hold at the slow corner
-  (top_views_2), from the model's characterization, which was not traced further.
+  and are up to 19.18 ps pessimistic against the netlist on hold at the slow corner
+  (top_views_2). The largest difference comes from one cell whose two inputs share a net: the
+  router's timer, which wrote the views, counts them as switching together, 18.7 ps faster than
+  OpenSTA, which times the netlist (timer_probe_1, record "Two timers compared"). The other
+  differences over 5 ps were not traced one by one.
+- Synthesis left 10,682 cells in the top and 3,439 in each tile with two inputs on one net,
+  mostly three-input AND-OR and OR-AND gates. The sign-off's timer, OpenSTA, times each with one
+  input switching; the router's timer counts the joined inputs as switching together. On the
+  flat design under the hand-off constraints their worst setup and hold differ by at most
+  0.28 ps, and the router's timer reads -0.01 ps of setup at the endpoint of the open item
+  `zcull_eco_setup` (timer_probe_1); in func mode no endpoint has less hold than +7.15 ps in
+  the router's timer. The other modes were not timed with it across the levels.
+- For an output's setup check the router's timer takes the early clock arrival at the register
+  named as the mean-arrival reference, OpenSTA (and so the sign-off) its late one. Under the
+  resolved hand-off files `sc_idx[46]` keeps +43.28 ps in OpenSTA and +2.20 ps in the router's
+  timer. Read on the flat design, the project's own files choose a tile register as that
+  reference instead, and the router's timer then finds `sc_idx[46]` 20.79 ps short
+  (timer_probe_1). The integration notes ask chip teams to time the block from the resolved
+  files.
 - The project's constraint files read the mean clock arrival from the sign-off environment.
   The hand-off carries resolved files instead, which hold no comments, so the exceptions'
   written reasons are in the project's files beside them; the resolved files were read by
@@ -165,13 +183,14 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make views BLOCK=zcull_tile` | the tile from RTL to its routed layout, GDS, LEF and Liberty views |
 | `make place BLOCK=zcull` | the top from synthesis to placement (needs the tile's views) |
 | `make views BLOCK=zcull` | the top's abstract and Liberty views for chip integration |
-| `make views-check` | the top's views timed against its netlist at every corner |
+| `make views-check BLOCK=...` | a level's views timed against its netlist at every corner |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for a release, compared with the recorded figures) |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
 | `make targets-test`, `make flat-timing-test`, `make handoff-sdc-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
+| `make timer-probe` | the same paths timed by OpenSTA and by the router's timer, and the cells with inputs on one net (after `make flat-timing` and `make handoff-sdc BLOCK=zcull`) |
 | `make handoff-sdc BLOCK=...` | each mode's constraints resolved on the final layout at every corner for the hand-off, and timed against the project's files |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, resolved SDC per mode and corner, chain and BIST tables) in `build/handoff`, with their digests |
 | `make chain-table` | the chain table of the hand-off ("Scan chains") from the placement reports |
@@ -194,7 +213,7 @@ link to a cache folder.
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
 | `tools/` | tool command lines, synthesis script, hooks and versions |
-| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, the views check, the hand-off constraints, chain table, GDS merge, layout picture |
+| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, the views check, the hand-off constraints, the timer probe, chain table, GDS merge, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, and the chain and BIST instruction tables |
 | `runs/` | the run table and the records of runs that decided something |
