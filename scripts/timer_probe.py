@@ -31,6 +31,8 @@ def parse_arguments():
                         help="the stitched parasitics that make flat-timing writes")
     parser.add_argument("--handoff-sdc", default="build/zcull/handoff_sdc")
     parser.add_argument("--sram-lib", default="build/lib/fakeregfile_64x64.lib")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "bist"],
+                        help="modes whose resolved hand-off constraints time the flat design")
     parser.add_argument("--port", default="rast_dzdy[113]", help="the port whose hold the views probe traces")
     parser.add_argument("--out", default="build/probe/timers")
     parser.add_argument("--jobs", type=int, default=3)
@@ -62,15 +64,16 @@ def sessions(args):
         "PROBE_KIND": "port", "PROBE_PORT": args.port, "PROBE_LIBS": " ".join(slow + macros),
         "PROBE_NETLISTS": f"{args.top_final}/zcull.v", "PROBE_TOP": "zcull",
         "PROBE_SPEF": f"{args.top_final}/zcull.spef", "PROBE_SDC": "constraints/views/zcull.sdc"})]
-    for corner, libs, spef in (("slow", slow, "SS"), ("fast", fast, "FF")):
-        plan.append(("flat", corner, {
-            "PROBE_KIND": "flat", "PROBE_LIBS": " ".join(libs + [args.sram_lib]),
-            "PROBE_NETLISTS": " ".join(args.flat_netlists), "PROBE_TOP": "zcull",
-            "PROBE_SPEF": f"{args.flat_parasitics}/stitched_{spef}.spef",
-            "PROBE_SDC": f"{args.handoff_sdc}/zcull_func_{corner}.sdc"}))
-    # the project's own mode constraints on the same flat design, whose mean clock arrival then
+    for mode in args.modes:
+        for corner, libs, spef in (("slow", slow, "SS"), ("fast", fast, "FF")):
+            plan.append((mode, corner, {
+                "PROBE_KIND": "flat", "PROBE_LIBS": " ".join(libs + [args.sram_lib]),
+                "PROBE_NETLISTS": " ".join(args.flat_netlists), "PROBE_TOP": "zcull",
+                "PROBE_SPEF": f"{args.flat_parasitics}/stitched_{spef}.spef",
+                "PROBE_SDC": f"{args.handoff_sdc}/zcull_{mode}_{corner}.sdc"}))
+    # the project's own func constraints on the same flat design, whose mean clock arrival then
     # counts the tiles' registers too
-    plan.append(("mode", "slow", dict(plan[1][2], PROBE_SDC="constraints/zcull/func.sdc")))
+    plan.append(("own-func", "slow", dict(plan[1][2], PROBE_SDC="constraints/zcull/func.sdc")))
     return plan
 
 
@@ -120,7 +123,7 @@ def main():
 
     faults = []
     names = [timer for timer, _ in timers]
-    lines = [f"probe  corner  check  {names[0]:>10}  {names[1]:>10}  difference  endpoint ({names[1]})"]
+    lines = [f"probe     corner  check    {names[0]:>10}  {names[1]:>10}  difference  endpoint ({names[1]})"]
     table = {}
     for (timer, _, probe, corner, _), (session_faults, figures) in zip(plan, outcomes):
         faults += [f"{probe} {corner} {timer}: {fault}" for fault in session_faults]
@@ -129,7 +132,7 @@ def main():
     for (probe, corner, check), by_timer in table.items():
         if len(by_timer) == 2:
             first, second = by_timer[names[0]][0], by_timer[names[1]][0]
-            lines.append(f"{probe:6} {corner:7} {check:5}  {first:10.2f}  {second:10.2f}  {second - first:10.2f}"
+            lines.append(f"{probe:9} {corner:7} {check:7}  {first:10.2f}  {second:10.2f}  {second - first:10.2f}"
                          f"  {by_timer[names[1]][1]}")
     for label, final in (("tile", args.tile_final + "/zcull_tile.v"), ("top", args.top_final + "/zcull.v")):
         if not os.path.isfile(final):

@@ -32,6 +32,14 @@ if {$::env(PROBE_KIND) eq "port"} {
   puts $results [format "hold %.2f" [get_property $port slack_min]]
   report_checks -from $port -path_delay min -format full_clock_expanded -fields {slew cap input_pin} -digits 2
 } else {
+  # As flat timing does: OpenSTA passes no rising edge through a clock gate whose test enable is
+  # held at 1, as in shift mode, so such an enable is set to 0 in both timers.
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+    set test_enable [get_pins -quiet [get_full_name $gate]/SE]
+    if {$test_enable ne "" && [sta::pin_sim_logic_value $test_enable] eq "1"} {
+      set_case_analysis 0 $test_enable
+    }
+  }
   set_propagated_clock [all_clocks]
   foreach {check delay ends} {setup max all hold min all outputs max outputs} {
     # the worst path of every group, and of those the worst
