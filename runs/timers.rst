@@ -12,10 +12,12 @@ on hold at ``rast_dzdy[113]`` (record "Timing views of both levels"). ``make tim
   constraints, every data input at the clock's edge as the views check has it, and the hold
   slack at ``rast_dzdy[113]``;
 - flat: the top with its eight tiles as netlists and the sign-off's parasitics, stitched by
-  ``make flat-timing``, under the resolved hand-off constraints of func mode, at the slow and
-  fast corners: the worst setup and hold slack of the design;
-- mode: the same flat design at the slow corner under the project's own func constraints, whose
-  reference register at the mean clock arrival is measured on that design.
+  ``make flat-timing``, under the resolved hand-off constraints of func mode (of every mode from
+  timer_probe_2 on), at the slow and fast corners: the worst setup and hold slack of the design,
+  and the worst setup slack at an output;
+- mode (own-func from timer_probe_2 on): the same flat design at the slow corner under the
+  project's own func constraints, whose reference register at the mean clock arrival is
+  measured on that design.
 
 It also counts the cells of each final netlist with two or more inputs on one net. It is a
 probe, not a check: it passes no judgement on the figures, and fails where a session cannot run,
@@ -50,6 +52,33 @@ mode   slow    outputs  +18.91 ps   -20.79 ps        -39.70 ps   ``sc_idx[46]``
 Run timer_probe_bad, the same with ``--handoff-sdc`` naming a missing folder, failed on the
 missing files of both flat sessions of each timer, as it must.
 
+Run timer_probe_2
+-----------------
+
+The probe of commit c7dc954 times the flat design under the resolved files of all four modes,
+and sets a clock gate's test enable held at 1 to 0 in both timers, as flat timing does, so
+that OpenSTA also times the registers behind the AXI4-Lite gate in shift mode. Two sessions of
+three threads, beside a CI run, in about 20 minutes. The views and own-func rows and the func
+rows gave the figures of timer_probe_1 again. The other modes, worst slack in each timer:
+
+=======  ======  =======  ==========  ===============  ==========  ==========================
+mode     corner  check    OpenSTA     router's timer   difference  endpoint (router's timer)
+=======  ======  =======  ==========  ===============  ==========  ==========================
+shift    slow    setup    +419.05 ps  +410.11 ps       -8.94 ps    TAP ``dr_shift[31]``
+shift    slow    hold     +20.08 ps   +20.04 ps        -0.04 ps    record path 3, ``slot[2][2]``
+shift    slow    outputs  +829.74 ps  +767.81 ps       -61.93 ps   ``s_axi_wready``
+shift    fast    setup    +566.77 ps  +562.68 ps       -4.09 ps    TAP ``dr_shift[31]``
+shift    fast    hold     +7.17 ps    +7.15 ps         -0.02 ps    record path 2,
+                                                                   ``slot_data[313]``
+shift    fast    outputs  +899.93 ps  +863.42 ps       -36.51 ps   ``s_axi_wready``
+capture  both    all      as func     as func                      as func
+bist     both    all      as func     as func                      as func
+=======  ======  =======  ==========  ===============  ==========  ==========================
+
+In capture and bist mode every figure and endpoint equals func mode's, to the hundredth of a
+picosecond, in both timers: the worst paths of those modes are the func mode's, whose
+constraints differ from theirs only in the reset, test-mode and BIST select paths.
+
 Joined inputs
 -------------
 
@@ -79,9 +108,9 @@ The sign-off's timer, OpenSTA, times each of these cells with one input switchin
 paths of the flat design, under the hand-off constraints, the two timers agree within 0.3 ps,
 and the router's timer reads -0.01 ps of setup at ``out_transfer[50]``, the endpoint of the
 open item ``zcull_eco_setup``, where OpenSTA reads +0.25 ps. Each figure is a timer's worst over
-every endpoint, so in func mode, with joined inputs counted as switching together, no endpoint
+every endpoint, so in every mode, with joined inputs counted as switching together, no endpoint
 has less than +7.15 ps of hold at the fast corner, and none misses setup at the slow corner by
-more than 0.01 ps. The two timers were not compared endpoint by endpoint.
+more than 0.01 ps (timer_probe_2). The two timers were not compared endpoint by endpoint.
 
 Reference register of an output
 -------------------------------
@@ -108,6 +137,5 @@ lies at an input path, the open item ``zcull_eco_setup``).
 Not run
 -------
 
-The probe ran in func mode only, at the slow and fast corners; shift, capture and bist were not
-timed with the router's timer across the levels. The sign-off command's timing was not run with
-the router's timer.
+The typical corner was not probed. The sign-off command's timing was not run with the router's
+timer.

@@ -110,6 +110,11 @@ files of commit e6a19f9, and the runs named in each row; the top's whole sign-of
 | channels between tiles | at most 8 um | | 7.776 um | `make targets` (e6a19f9) |
 | detailed routing | no violation | 0 | 0 | tile sign-off (d84d918), top_signoff_5 (ae7d336) |
 
+The top's timing figures at sign-off read each tile through its Liberty view, an abstract, and
+each SRAM through a typical-only Liberty derated by 10%, so they are estimates; flat timing
+reads the tiles as netlists, and the tile's views are within 0.23 ps of its netlist
+(tile_views_1). The top's power and IR figures count each SRAM at 2 mW and are estimates too.
+
 The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and
 1.95% on VSS. The sign-off's, with each tile at the 20.1 mW of its own workload run, reads 1.12%
 and 1.21% (top_signoff_5).
@@ -152,9 +157,9 @@ PASS at every level counts as signed off.
   mostly three-input AND-OR and OR-AND gates. The sign-off's timer, OpenSTA, times each with one
   input switching; the router's timer counts the joined inputs as switching together. On the
   flat design under the hand-off constraints their worst setup and hold differ by at most
-  0.28 ps, and the router's timer reads -0.01 ps of setup at the endpoint of the open item
-  `zcull_eco_setup` (timer_probe_1); in func mode no endpoint has less hold than +7.15 ps in
-  the router's timer. The other modes were not timed with it across the levels.
+  0.28 ps in func mode, and the router's timer reads -0.01 ps of setup at the endpoint of the open item
+  `zcull_eco_setup` (timer_probe_1); in every mode no endpoint has less hold than +7.15 ps in
+  the router's timer (timer_probe_2).
 - For an output's setup check the router's timer takes the early clock arrival at the register
   named as the mean-arrival reference, OpenSTA (and so the sign-off) its late one. Under the
   resolved hand-off files `sc_idx[46]` keeps +43.28 ps in OpenSTA and +2.20 ps in the router's
