@@ -217,7 +217,11 @@ bist     fast    145.1      2.8       506 s
 
 Figures are in ps. The worst hold path runs from the input ``rast_z0[71]`` to a port slot
 register of record path 2 that the ECO moved behind one of its port skew buffers; the top's own
-sign-off run reads +7.2 ps as its worst hold. At the tile pins, over func, capture and bist:
+sign-off run reads +7.2 ps as its worst hold. Read on the flat design, the project's files count
+the tiles' registers towards the mean clock arrival and take a tile register as the inputs'
+reference. Under the resolved hand-off files, which name the top's register, the same flat
+design reads +7.17 ps of hold at the fast corner in OpenSTA (run timer_probe_1, record "Two
+timers compared"), so the 4.4 ps lie in that choice of reference. At the tile pins, over func, capture and bist:
 
 ======  ==============  ==============  ==========  =========  ===========  ==========
 corner  top insertion   tile insertion  setup skew  hold skew  setup slack  hold slack

@@ -139,7 +139,10 @@ PASS at every level counts as signed off.
   enable and fails on any unconstrained endpoint; top_flat_13b on the same inputs passes with
   none.
 - Flat timing reads 4.4 ps less hold than the top's sign-off (+2.8 ps against +7.2 ps), on an
-  input path to a register that the ECO moved behind a port skew buffer.
+  input path to a register that the ECO moved behind a port skew buffer. Read flat, the
+  project's files take a tile register as the reference at the mean clock arrival; under the
+  resolved hand-off files, which name the top's register, the same flat design reads +7.17 ps
+  (timer_probe_1), so the difference lies in that choice of reference.
 - Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
   netlist from the last whole run's folder with the new tiles and reported -11.6 ps inside the
   top; that result was discarded, and the run recorded for `top_final_12` reads the top from the
