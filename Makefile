@@ -304,10 +304,15 @@ targets:
 targets-test:
 	python3 tests/targets/run.py
 
-# flat timing of the top with its tiles as netlists, from both levels' sign-off outputs
+# Flat timing of the top with its tiles as netlists, from both levels' sign-off outputs, under
+# the top's resolved hand-off constraints (make handoff-sdc BLOCK=zcull): read flat, the project's
+# own files would count the tiles' registers towards the mean clock arrival and take another
+# reference for the port budgets than the top's sign-off does.
+FLAT_JOBS ?= 4
 .PHONY: flat-timing flat-timing-test
 flat-timing: $(SRAM_LIB)
-	python3 scripts/flat_timing.py --out build/flat_timing --jobs 4 --threads 2
+	python3 scripts/flat_timing.py --resolved build/zcull/handoff_sdc --out build/flat_timing \
+	  --jobs $(FLAT_JOBS) --threads 2
 # FLAT_TEST_ARGS=--session adds the cases that run a timing session each
 FLAT_TEST_ARGS ?=
 flat-timing-test:

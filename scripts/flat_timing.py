@@ -193,7 +193,11 @@ def parse_arguments():
     parser.add_argument("--tile-layout", default="build/zcull_tile/final/zcull_tile.def",
                         help="the tile's current final layout, which the tile's run must have judged")
     parser.add_argument("--sram-lib", default="build/lib/fakeregfile_64x64.lib")
-    parser.add_argument("--constraints", default="constraints/zcull")
+    parser.add_argument("--constraints", default="constraints/zcull",
+                        help="the project's mode files, MODE.sdc, read where --resolved is not given")
+    parser.add_argument("--resolved", metavar="DIR",
+                        help="read the hand-off's resolved files, TOP_MODE_CORNER.sdc, instead, whose port "
+                             "budgets count from the top's register at the mean clock arrival, as at sign-off")
     parser.add_argument("--extra-sdc", action="append", default=[],
                         help="read after the mode's constraints")
     parser.add_argument("--by-level", action="store_true",
@@ -228,7 +232,8 @@ def session_inputs(args, mode, corner):
         "FLAT_TILE_SPEF": os.path.join(args.tile_parasitics, f"{spef}.spef"),
         "FLAT_TOP_SPEF": os.path.join(args.top_parasitics, f"{spef}.spef"),
         "FLAT_STITCHED_SPEF": os.path.join(args.out, f"stitched_{spef}.spef"),
-        "FLAT_SDC": os.path.join(args.constraints, f"{mode}.sdc"),
+        "FLAT_SDC": (os.path.join(args.resolved, f"{args.top}_{mode}_{corner}.sdc") if args.resolved
+                     else os.path.join(args.constraints, f"{mode}.sdc")),
         "FLAT_EXTRA_SDC": " ".join(args.extra_sdc),
         "FLAT_PREFIX": os.path.join(args.out, f"{mode}_{corner}"),
     }
