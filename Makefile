@@ -316,7 +316,7 @@ flat-timing: $(SRAM_LIB)
 # FLAT_TEST_ARGS=--session adds the cases that run a timing session each
 FLAT_TEST_ARGS ?=
 flat-timing-test:
-	python3 tests/flat/bad_input.py $(FLAT_TEST_ARGS)
+	python3 tests/flat/bad_input.py --resolved build/zcull/handoff_sdc $(FLAT_TEST_ARGS)
 
 # the X, scan shift and equivalence checks on bad inputs, where each must fail
 .PHONY: checks-test

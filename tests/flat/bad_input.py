@@ -41,6 +41,23 @@ def missing_spef(arguments, folder):
     return None if status != 0 else "exit status 0"
 
 
+def missing_resolved(arguments, folder):
+    # the resolved constraints of one mode and corner left out of the hand-off folder
+    source = Path(option(arguments, "--resolved", "build/zcull/handoff_sdc"))
+    copy = folder / "resolved"
+    copy.mkdir(parents=True)
+    left_out = copy / "zcull_bist_fast.sdc"
+    for name in sorted(source.glob("zcull_*.sdc")):
+        if name.name != left_out.name:
+            (copy / name.name).symlink_to(name.resolve())
+    status, text = run(without(arguments, "--resolved")
+                       + ["--resolved", str(copy), "--out", str(folder / "resolved_out")])
+    missing = re.findall(r"^FAIL missing input (\S+)$", text, re.MULTILINE)
+    if missing != [str(left_out)]:
+        return f"expected only {left_out} missing, got {missing or text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
 def unannotated(arguments, folder):
     # a tile with one of its inner nets taken out of the file leaves eight drivers unannotated
     source = Path(option(arguments, "--tile-parasitics", "build/signoff/zcull_tile/parasitics"))
@@ -170,10 +187,11 @@ def main():
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
     parser.add_argument("--case", action="append", help="run only this case (repeatable)")
     args, passed = parser.parse_known_args()
-    cases = [missing_spef, stale_layout, mixed_runs] + ([unannotated, unclocked, weak_clock_root] if args.session else [])
+    quick = [missing_spef, missing_resolved, stale_layout, mixed_runs]
+    sessions = [unannotated, unclocked, weak_clock_root]
+    cases = quick + (sessions if args.session else [])
     if args.case:
-        known = {case.__name__: case for case in [missing_spef, stale_layout, mixed_runs, unannotated, unclocked,
-                                                        weak_clock_root]}
+        known = {case.__name__: case for case in quick + sessions}
         unknown = [name for name in args.case if name not in known]
         if unknown:
             parser.error(f"no case named {' '.join(unknown)}")
