@@ -794,10 +794,13 @@ Flat timing
 ~~~~~~~~~~~
 
 Flat timing reads the top with each tile as its netlist and parasitics, the tile's port nets
-joined to the top's at the pins, in each mode at the slow and fast corners. On top_final_13
-every mode meets setup with 1.6 ps and hold with 2.8 ps to spare, with every endpoint timed
-and no pin of either level over its slew limit (top_flat_13c; the worst clock pin reads 120.9 ps
-at the slow corner), and on top_final_12 setup with 1.5 ps and hold with 7.6 ps (top_flat_12).
+joined to the top's at the pins, in each mode at the slow and fast corners, under the top's
+resolved hand-off constraints, whose port budgets count from the same register at the mean
+clock arrival as the top's sign-off. On top_final_13 every mode meets setup with 0.2 ps and
+hold with 7.2 ps to spare, with every endpoint timed and no pin of either level over its slew
+limit (top_flat_13d; the worst clock pin reads 120.9 ps at the slow corner). Read with the
+project's own mode files, which on the flat design take a tile register as that reference, it
+had read 1.6 ps and 2.8 ps (top_flat_13c), and on top_final_12 setup with 1.5 ps and hold with 7.6 ps (top_flat_12).
 The timer passes no clock through a clock gate whose test enable is held at 1, so each session
 sets such an enable to 0. Before that, shift mode left the AXI4-Lite registers behind their
 clock gate untimed in flat timing (top_flat_13). On top_final_9 every
@@ -834,7 +837,7 @@ top layout to GDS                                  done (top_final_13), with an 
 top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
-                                                   (top_flat_13c)
+                                                   (top_flat_13d)
 top views for chip integration                     LEF and Liberty at three corners, never more
                                                    than 0.24 ps optimistic against the netlist
                                                    (top_views_2)

@@ -313,3 +313,40 @@ clock. The five other cases were caught again on the new script, the two with se
 (``unannotated`` and ``unclocked``) in one run beside CI, and all six were caught in one run of
 ``make flat-timing-test FLAT_TEST_ARGS=--session`` (36 minutes) once the test shared its case
 runner with the views test.
+
+Under the resolved constraints (top_flat_13d)
+---------------------------------------------
+
+Read on the flat design, the project's mode files count the tiles' registers towards the mean
+clock arrival and take a tile register as the reference of every port budget, where the top's
+sign-off, which sees the tiles through their views, takes a register of the top. That cost the
+4.4 ps of hold between top_flat_13c and the sign-off (record "Two timers compared"). Since
+commit 194ae6c ``make flat-timing`` reads the top's resolved hand-off files instead
+(``--resolved build/zcull/handoff_sdc``, written by ``make handoff-sdc BLOCK=zcull``, which
+``make signoff`` runs first), one for each mode and corner, which name the top's register at
+the mean arrival found on the hierarchical layout. The script does not check that those files
+were written from the layout that it times; ``make signoff`` writes them just before.
+
+On the same inputs as top_flat_13c, with the scripts of commit 194ae6c, every session passed
+with no fault, no unconstrained endpoint and no pin over its slew limit, in 29 minutes at two
+sessions of two threads beside a release run:
+
+=======  ======  =========  ========  ==========  ===============  ==========
+mode     corner  setup WNS  hold WNS  clock pins  worst clock pin  session
+=======  ======  =========  ========  ==========  ===============  ==========
+func     slow    0.2        20.1      81,804      120.9            383 s
+func     fast    136.9      7.2       81,804      90.8             393 s
+shift    slow    419.1      20.1      81,804      120.9            384 s
+shift    fast    566.8      7.2       81,804      90.8             388 s
+capture  slow    0.2        20.1      81,804      120.9            379 s
+capture  fast    136.9      7.2       81,804      90.8             392 s
+bist     slow    0.2        20.1      81,804      120.9            435 s
+bist     fast    136.9      7.2       81,804      90.8             425 s
+=======  ======  =========  ========  ==========  ===============  ==========
+
+Figures are in ps. Setup now reads +0.2 ps (0.25 ps before rounding) at record path 3's
+``out_transfer[50]``, the endpoint of the sign-off's worst path (+0.99 ps there), and hold
++7.2 ps, as the sign-off reads it. The figures at the tile pins are those of top_flat_13, since
+no register pair across a tile pin has a port budget. The bad-input test now passes the
+resolved files as ``make flat-timing`` does, and gained the case ``missing_resolved``, a copy of
+the hand-off folder without ``zcull_bist_fast.sdc``, which failed on that missing input.

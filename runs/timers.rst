@@ -130,7 +130,8 @@ router's timer and ``slot[2][414]`` in OpenSTA), whose clock arrives about 24 ps
 same output then has +18.91 ps in OpenSTA and is 20.79 ps short in the router's timer. This is
 why a chip team should time the block from the resolved hand-off files, not from the project's
 own, which measure the mean again on whatever design they are read with (Integration notes,
-section "Hand-off views"). The sign-off and the project's checks take OpenSTA's reading; the
+section "Hand-off views"), and why the project's flat timing reads them since commit 194ae6c
+(record "Flat timing of the top"). The sign-off and the project's checks take OpenSTA's reading; the
 flow's own timing of the top, in the router's timer, met every output (its worst slack, -0.2 ps,
 lies at an input path, the open item ``zcull_eco_setup``).
 

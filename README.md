@@ -37,7 +37,7 @@ or a failing test, named in its commit.
 
 Figures of the top come from the layout `top_final_13`, built from the files of commit e6a19f9
 (later commits change no input of it), its whole sign-off run `top_signoff_5`, short run
-`top_el_13` and flat timing run `top_flat_13c`; the tile's from its sign-off run. The release
+`top_el_13` and flat timing run `top_flat_13d`; the tile's from its sign-off run. The release
 runs of commits f45a612, 959fd30 and f6fb20f gave the same figures at both levels.
 
 What is closed:
@@ -75,7 +75,7 @@ What is open: `signoff/pending` lists the flow's own setup figures at the top's 
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
 `top_final_13` passes in every mode with every endpoint timed and no pin of either level over
-its slew limit (top_flat_13c). CI passed on commit 306f7d5 in a clean clone with an empty HOME
+its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 306f7d5 in a clean clone with an empty HOME
 (14 steps in 1,672 s, the views checks of both levels and their bad views, the 32 BIST fault
 runs and the mutant proofs among them), rebuilding both levels to the same DEFs. The sign-off's function groups,
 and the tile's hand-off constraints with their bad-input test, run beside the flow; the top's
@@ -96,8 +96,8 @@ files of commit e6a19f9, and the runs named in each row; the top's whole sign-of
 | hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) | as above |
 | slew | 320 ps | met | met (top_el_13) | as above |
 | port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) | as above |
-| flat timing across the levels | 0 or more | | setup +1.6 ps, hold +2.8 ps, every mode at both corners, every endpoint timed (top_flat_13c, PASS) | top_flat_13c (script of 1b242d6, layouts of e6a19f9 and d84d918) |
-| slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13c) | top_flat_13c (1b242d6) |
+| flat timing across the levels | 0 or more | | setup +0.2 ps, hold +7.2 ps, every mode at both corners, every endpoint timed, under the resolved hand-off constraints (top_flat_13d, PASS) | top_flat_13d (script of 194ae6c, layouts of e6a19f9 and d84d918) |
+| slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13d) | top_flat_13d (194ae6c) |
 | skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) | top_flat_13 (layouts of e6a19f9 and d84d918) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip | `make targets` on both final layouts (e6a19f9, d84d918) |
 | hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip | as above |
@@ -138,11 +138,13 @@ PASS at every level counts as signed off.
   1. The flow's timer and the sign-off time those registers. The script now releases such an
   enable and fails on any unconstrained endpoint; top_flat_13b on the same inputs passes with
   none.
-- Flat timing reads 4.4 ps less hold than the top's sign-off (+2.8 ps against +7.2 ps), on an
-  input path to a register that the ECO moved behind a port skew buffer. Read flat, the
-  project's files take a tile register as the reference at the mean clock arrival; under the
-  resolved hand-off files, which name the top's register, the same flat design reads +7.17 ps
-  (timer_probe_1), so the difference lies in that choice of reference.
+- Flat timing read 4.4 ps less hold than the top's sign-off (+2.8 ps against +7.2 ps,
+  top_flat_13c), on an input path to a register that the ECO moved behind a port skew buffer.
+  Read flat, the project's files take a tile register as the reference at the mean clock
+  arrival. Flat timing now reads the top's resolved hand-off files, which name the top's
+  register, and reads +7.2 ps of hold and +0.2 ps of setup (top_flat_13d). It does not check
+  that those files were written from the layout that it times; `make signoff` writes them just
+  before.
 - Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
   netlist from the last whole run's folder with the new tiles and reported -11.6 ps inside the
   top; that result was discarded, and the run recorded for `top_final_12` reads the top from the
@@ -195,7 +197,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for a release, compared with the recorded figures) |
 | `make model` | the Murphi models of the record path (outside CI) |
 | `make xprop`, `make scan-sim BLOCK=...`, `make equiv BLOCK=...` | the project's own checks: no unknown control output after reset, scan shift through every chain, equivalence of the last netlist with the RTL |
-| `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs) |
+| `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs and `make handoff-sdc BLOCK=zcull`) |
 | `make targets-test`, `make flat-timing-test`, `make handoff-sdc-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make timer-probe` | the same paths timed by OpenSTA and by the router's timer, and the cells with inputs on one net (after `make flat-timing` and `make handoff-sdc BLOCK=zcull`) |
