@@ -349,4 +349,6 @@ Figures are in ps. Setup now reads +0.2 ps (0.25 ps before rounding) at record p
 +7.2 ps, as the sign-off reads it. The figures at the tile pins are those of top_flat_13, since
 no register pair across a tile pin has a port budget. The bad-input test now passes the
 resolved files as ``make flat-timing`` does, and gained the case ``missing_resolved``, a copy of
-the hand-off folder without ``zcull_bist_fast.sdc``, which failed on that missing input.
+the hand-off folder without ``zcull_bist_fast.sdc``, which failed on that missing input. All
+seven cases were caught in one run of ``make flat-timing-test FLAT_TEST_ARGS=--session`` (25
+minutes, beside a release run), the three with sessions under the resolved files.
