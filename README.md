@@ -175,7 +175,8 @@ PASS at every level counts as signed off.
 - The project's constraint files read the mean clock arrival from the sign-off environment.
   The hand-off carries resolved files instead, which hold no comments, so the exceptions'
   written reasons are in the project's files beside them; the resolved files were read by
-  OpenSTA only.
+  OpenSTA, and by the router's timer in the timer probe (func mode in timer_probe_1, every mode
+  in timer_probe_2), by no other tool.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
   before its first bench run; the same step run again passed.
