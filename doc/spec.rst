@@ -845,6 +845,6 @@ hand-off constraints                               one resolved file per mode an
                                                    levels, every slack equal to the project's
                                                    files (handoff_sdc_1, handoff_sdc_2)
 release run from a clean checkout                  SIGNOFF PASS at both levels under the release
-                                                   bars, same layouts (commits f45a612, 959fd30
-                                                   and f6fb20f)
+                                                   bars, same layouts (commits f45a612, 959fd30,
+                                                   f6fb20f and c924379)
 =================================================  =================================================

@@ -9,6 +9,41 @@ the project's own checks:
 
   make signoff SIGNOFF_ARGS="--release -j 6"
 
+Commit c924379
+--------------
+
+The fourth release run, from a fresh clone of commit c924379, is the first in which ``make
+signoff`` also times the tile's views against its netlist. It started at 15:08 and ended at
+17:40 (152 minutes, the flow at 8 threads; a flat timing run and the bad-input test of flat
+timing, at two threads a session, ran beside it for about an hour). It rebuilt both final
+layouts to the same DEFs as before, ``4e15be86...`` and ``120e7c8a...``.
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 27 groups pass, 28 recorded figures
+                                   within the record's bar
+tile equivalence and scan shift    pass
+tile views against the netlist     pass, optimistic by 0.23 ps and pessimistic by
+                                   0.63 ps at most
+tile hand-off constraints          pass, 9 of 9 files time as their sources
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass, 29 recorded figures
+                                   within the record's bar, about 95 minutes
+top equivalence and scan shift     pass
+top views against the netlist      pass, optimistic by 0.24 ps at most
+top hand-off constraints           pass, 12 of 12 files time as their sources
+no unknown control output          pass
+BIST on the final netlist          pass, through the TAP and over AXI4-Lite
+targets                            all 9 met
+flat timing                        pass, setup +1.6 ps and hold +2.8 ps in every mode
+                                   under the project's own files, worst clock pin
+                                   120.9 ps at SS
+=================================  ===================================================
+
+Flat timing in this run still read the project's own mode files, as the script of c924379
+does; later commits read the resolved hand-off files (record "Flat timing of the top",
+top_flat_13d).
+
 Commit f6fb20f
 --------------
 
