@@ -77,8 +77,8 @@ What is open: `signoff/pending` lists the flow's own setup figures at the top's 
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
 `top_final_13` passes in every mode with every endpoint timed and no pin of either level over
-its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 306f7d5 in a clean clone with an empty HOME
-(14 steps in 1,672 s, the views checks of both levels and their bad views, the 32 BIST fault
+its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 21e2e3f in a clean clone with an empty HOME
+(14 steps in 1,315 s, the views checks of both levels and their bad views, the 32 BIST fault
 runs and the mutant proofs among them), rebuilding both levels to the same DEFs. The sign-off's function groups,
 and the tile's hand-off constraints with their bad-input test, run beside the flow; the top's
 hand-off constraints run in `make signoff` and `make handoff`, not in CI.
@@ -105,7 +105,7 @@ files of commit e6a19f9, and the runs named in each row; the top's whole sign-of
 | hold buffers | under 7% of cell area | 1.1% | 4.4%, 2.2% over the chip | as above |
 | static IR drop at peak | 0.4% tile, 2.0% top (3% for both at 1.25 times peak) | 0.11% (sign-off workload) | 1.12% VDD, 1.21% VSS (top_signoff_5, workload); both levels 1.66% at 1.25 times peak | tile sign-off (d84d918), top_signoff_5 (ae7d336) |
 | scan chains | 16, within 2% | 2 of 3,290 | 4,545 to 4,546 flops (0.02%); shift passes on the final netlist | `make targets`, `make scan-sim` on both final layouts (e6a19f9, d84d918) |
-| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) | top_final_13 (e6a19f9); CI of 306f7d5 |
+| BIST | passes on the routed netlist | | passes on the final netlist (`make bist-sim`); each macro's stuck bit shows in its own BIST_FAIL bit alone (`make bist-faults`, 32 runs) | top_final_13 (e6a19f9); CI of 21e2e3f |
 | throughput | 99% or more | | 99.9% (workload run) | top_signoff_5 bench group (RTL of 0a67f4a) |
 | record loop | at most 10 cycles | | 8 cycles | RTL of 0a67f4a |
 | tile utilization | 72% | 73.6% routed | | `make targets` (d84d918) |
