@@ -203,9 +203,12 @@ every input must agree within 0.001 ps, and the file written out again must give
 which also holds constraints that no slack shows. A file that sources anything or names the
 sign-off environment fails. Read each file in a timing session of its own corner: with two
 corners loaded, OpenSTA mixes them in the latency of the generated ``axi_clk``.
-``make handoff-sdc-test`` feeds the check five bad files (a moved reference register, a dropped input
-delay, a dropped case analysis, the helper sourced again, a missing file), each of which must
-fail. The record "Hand-off constraints" gives the figures.
+Each file's header names the final layout that it was resolved on, by its SHA-256 digest (the
+line ``# Layout: ... sha256 ...``); a file is right only for that layout, and the check fails on
+a file of another. ``make handoff-sdc-test`` feeds the check six bad files (a moved reference
+register, a dropped input delay, a dropped case analysis, the helper sourced again, another
+layout's digest, a missing file), each of which must fail. The record "Hand-off constraints"
+gives the figures.
 
 Time the block from the resolved files, also where its tiles are read as netlists. The project's
 own files measure the mean clock arrival again on whatever design they are read with: on the

@@ -352,3 +352,28 @@ resolved files as ``make flat-timing`` does, and gained the case ``missing_resol
 the hand-off folder without ``zcull_bist_fast.sdc``, which failed on that missing input. All
 seven cases were caught in one run of ``make flat-timing-test FLAT_TEST_ARGS=--session`` (25
 minutes, beside a release run), the three with sessions under the resolved files.
+
+Resolved files tied to the layout (top_flat_13e)
+------------------------------------------------
+
+Until this run the script did not check that the resolved files had been written from the
+layout that it times. Each resolved file now names in its header the digest of the final layout
+that it was resolved on (record "Hand-off constraints", section "Each file names its layout"),
+and before reading anything the script fails unless every file that it reads names the top's
+current final layout, ``build/zcull/final/zcull.def``, with its present digest. The sign-off run
+whose netlist and parasitics it reads must already have judged that layout, so the three inputs
+now come from one layout.
+
+Run top_flat_13e read the files of run handoff_sdc_3 with the scripts of the commit that adds
+this section, on the same layouts as top_flat_13d (top_final_13, files of commit e6a19f9, and
+the tile of d84d918), at four sessions of two threads. Every session passed with the figures of
+top_flat_13d: setup +0.2 ps and hold +7.2 ps in func, capture and bist mode, setup +419.1 ps
+in shift mode, no fault, no unconstrained endpoint, no pin over its slew limit and the worst
+clock pin at 120.9 ps (slow) and 90.8 ps (fast). The sessions took 314 to 321 s each, the run
+about 13 minutes with the two stitches.
+
+The bad-input test gained the case ``stale_resolved``: a copy of the hand-off folder whose
+``zcull_shift_slow.sdc`` names a layout digest changed in its first digit. The script stopped on
+that file alone, before any session. The five cases without sessions were caught in one run of
+``make flat-timing-test``; the three with sessions were not run again, since the check ahead of
+them is the only part of the script that changed.

@@ -54,17 +54,37 @@ setup and -122 ps of hold on ``axi_clk``, which the divider's clock gate generat
 mixes the corners in the latency of a generated clock. The resolved files are meant to be read
 one corner a session, as here and at sign-off.
 
+Each file names its layout (handoff_sdc_3)
+------------------------------------------
+
+A resolved file is right only for the layout whose registers it names. Since the commit that
+adds this section, each file's header names the final layout that the file was resolved on, by
+path and SHA-256 digest (``# Layout: build/zcull/final/zcull.def sha256 ...``); the final stage
+writes that layout together with the netlist and parasitics that the files are resolved on. The
+check fails on a file that names no layout or another digest than the current layout's, and flat
+timing fails likewise before it reads any file (record "Flat timing of the top", section "Resolved
+files tied to the layout").
+
+Run handoff_sdc_3 wrote and checked the files of both levels again on the same layouts
+(top_final_13, digest 120e7c8a...; the tile's 4e15be86...): 12 of 12 files of the top and 9 of
+9 of the tile passed, with the same numbers of timed endpoints as before, the top's in about eight
+minutes at five sessions of two threads. The earlier files were overwritten, so the rest of
+their text was not compared with the new.
+
 Bad inputs
 ----------
 
 ``make handoff-sdc-test`` (``tests/handoff_sdc/bad_input.py``) first writes the tile's func-mode
-file at the slow corner, which must pass, then feeds the check five bad copies. All five were
-caught, in four minutes:
+file at the slow corner, which must pass, then feeds the check bad copies. The first five were
+caught in four minutes; all six, with ``other_layout``, were caught in the run with
+handoff_sdc_3:
 
 =================  ===============================================  ==============================
 case               bad file                                         what the check reported
 =================  ===============================================  ==============================
 missing_file       none                                             the missing resolved file
+other_layout       the header's layout digest changed in its        resolved on another layout
+                   first digit                                      than the current one
 helper_sourced     the helper sourced again in the first line       line 1 depends on the sign-off
                                                                     environment
 moved_reference    every ``clk`` budget counted from another        setup and hold slacks that
@@ -85,4 +105,5 @@ Not done
 
 The resolved files hold what OpenSTA's ``write_sdc`` writes; comments, and with them the
 exceptions' written reasons, stay in the project's files, which the hand-off carries beside
-them. The files were read by OpenSTA only, not by another timer.
+them. The files were read by OpenSTA, and by the router's timer in the timer probe (record "Two
+timers compared"), by no other tool.

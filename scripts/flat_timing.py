@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -9,6 +8,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from handoff_sdc import file_sha256, recorded_layout
 
 MODES = ["func", "shift", "capture", "bist"]
 CORNERS = {"slow": ("SLOW_LIBS", "SS"), "fast": ("FAST_LIBS", "FF")}
@@ -246,14 +247,6 @@ def missing_files(inputs):
     return [name for name in files if not os.path.isfile(name)]
 
 
-def file_sha256(name):
-    digest = hashlib.sha256()
-    with open(name, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def stale_inputs(args):
     """Each level's netlist and parasitics must come from one sign-off run (the folder that holds
     layout/ and parasitics/), and that run's report must list the level's current final layout
@@ -278,6 +271,23 @@ def stale_inputs(args):
             faults.append(f"{level}: the run in {run} did not judge {layout}")
         elif judged[layout] != file_sha256(layout):
             faults.append(f"{level}: the run in {run} judged another {layout} than the current one")
+    return faults
+
+
+def stale_resolved(args, sessions):
+    """Resolved constraints name in their header the final layout that they were resolved on,
+    which must be the top's current one: their reference registers are that layout's."""
+    if not args.resolved or not os.path.isfile(args.top_layout):
+        return []
+    current = file_sha256(args.top_layout)
+    faults = []
+    for name in sorted({session["FLAT_SDC"] for session in sessions}):
+        recorded = recorded_layout(Path(name).read_text())
+        if recorded is None:
+            faults.append(f"top: resolved constraints {name} name no layout")
+        elif recorded[1] != current:
+            faults.append(f"top: resolved constraints {name} were resolved on another layout than the current "
+                          f"{args.top_layout}")
     return faults
 
 
@@ -517,7 +527,7 @@ def main():
             print(f"FAIL missing input {name}")
         return 1
 
-    stale = stale_inputs(args)
+    stale = stale_inputs(args) + stale_resolved(args, inputs.values())
     if stale:
         for fault in stale:
             print(f"FAIL stale input {fault}")

@@ -41,21 +41,43 @@ def missing_spef(arguments, folder):
     return None if status != 0 else "exit status 0"
 
 
+def resolved_copy(arguments, copy, left_out):
+    # the hand-off folder linked file by file, one file left out
+    source = Path(option(arguments, "--resolved", "build/zcull/handoff_sdc"))
+    copy.mkdir(parents=True)
+    for name in sorted(source.glob("zcull_*.sdc")):
+        if name.name != left_out:
+            (copy / name.name).symlink_to(name.resolve())
+    return source, copy / left_out
+
+
+def run_resolved(arguments, copy, out, kind, expected):
+    # the run with the copied folder must fail with exactly the expected lines of one kind
+    status, text = run(without(arguments, "--resolved") + ["--resolved", str(copy), "--out", str(out)])
+    found = re.findall(rf"^FAIL {kind} (.*)$", text, re.MULTILINE)
+    if found != expected:
+        return f"expected only {expected}, got {found or text[-400:]}"
+    return None if status != 0 else "exit status 0"
+
+
 def missing_resolved(arguments, folder):
     # the resolved constraints of one mode and corner left out of the hand-off folder
-    source = Path(option(arguments, "--resolved", "build/zcull/handoff_sdc"))
-    copy = folder / "resolved"
-    copy.mkdir(parents=True)
-    left_out = copy / "zcull_bist_fast.sdc"
-    for name in sorted(source.glob("zcull_*.sdc")):
-        if name.name != left_out.name:
-            (copy / name.name).symlink_to(name.resolve())
-    status, text = run(without(arguments, "--resolved")
-                       + ["--resolved", str(copy), "--out", str(folder / "resolved_out")])
-    missing = re.findall(r"^FAIL missing input (\S+)$", text, re.MULTILINE)
-    if missing != [str(left_out)]:
-        return f"expected only {left_out} missing, got {missing or text[-400:]}"
-    return None if status != 0 else "exit status 0"
+    _, left_out = resolved_copy(arguments, folder / "resolved", "zcull_bist_fast.sdc")
+    return run_resolved(arguments, left_out.parent, folder / "resolved_out", "missing input", [str(left_out)])
+
+
+def stale_resolved(arguments, folder):
+    # one resolved file names a layout whose content differs from the current one in one digit
+    source, changed = resolved_copy(arguments, folder / "stale_resolved", "zcull_shift_slow.sdc")
+    text, count = re.subn(r"^(# Layout: \S+ sha256 )([0-9a-f])",
+                          lambda match: match.group(1) + ("0" if match.group(2) != "0" else "1"),
+                          (source / changed.name).read_text(), flags=re.MULTILINE)
+    if count != 1:
+        return f"found {count} layout lines in {source / changed.name}, expected 1"
+    changed.write_text(text)
+    layout = option(arguments, "--top-layout", "build/zcull/final/zcull.def")
+    return run_resolved(arguments, changed.parent, folder / "stale_resolved_out", "stale input",
+                        [f"top: resolved constraints {changed} were resolved on another layout than the current {layout}"])
 
 
 def unannotated(arguments, folder):
@@ -187,7 +209,7 @@ def main():
     parser.add_argument("--keep", help="folder for the run's files, kept afterwards")
     parser.add_argument("--case", action="append", help="run only this case (repeatable)")
     args, passed = parser.parse_known_args()
-    quick = [missing_spef, missing_resolved, stale_layout, mixed_runs]
+    quick = [missing_spef, missing_resolved, stale_resolved, stale_layout, mixed_runs]
     sessions = [unannotated, unclocked, weak_clock_root]
     cases = quick + (sessions if args.session else [])
     if args.case:

@@ -77,6 +77,17 @@ def lost_case(good, folder, passed):
                   "lost case analysis")
 
 
+def other_layout(good, folder, passed):
+    # the file names a layout whose content differs from the current final layout in one digit
+    text, count = re.subn(r"^(# Layout: \S+ sha256 )([0-9a-f])",
+                          lambda match: match.group(1) + ("0" if match.group(2) != "0" else "1"),
+                          good.read_text(), flags=re.MULTILINE)
+    if count != 1:
+        return f"found {count} layout lines in {good.name}, expected 1"
+    return expect(passed, folder, text, [rf"^FAIL {MODE} {CORNER}: {re.escape(NAME)} was resolved on another layout"],
+                  "file of another layout")
+
+
 def missing_file(good, folder, passed):
     return expect(passed, folder, None, [rf"^FAIL {MODE} {CORNER}: missing resolved file \S+{re.escape(NAME)}$"],
                   "missing file")
@@ -96,7 +107,7 @@ def main():
                 return f"the check fails on the good file: {output[-400:]}"
         return case(good_folder / NAME, folder / case.__name__, passed)
 
-    return run_cases((missing_file, helper_sourced, moved_reference, dropped_delay, lost_case), args.keep,
+    return run_cases((missing_file, other_layout, helper_sourced, moved_reference, dropped_delay, lost_case), args.keep,
                      "handoff_sdc_bad_", call)
 
 

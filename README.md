@@ -98,7 +98,7 @@ files of commit e6a19f9, and the runs named in each row; the top's whole sign-of
 | hold, all modes, FF | 0 or more | +8 ps (sign-off) | +7.2 ps (top_el_13; +7.1 ps in the flow) | as above |
 | slew | 320 ps | met | met (top_el_13) | as above |
 | port registers from the mean clock arrival | 5% of the period, 34.5 ps | met (sign-off) | 25.5 ps (top_el_13) | as above |
-| flat timing across the levels | 0 or more | | setup +0.2 ps, hold +7.2 ps, every mode at both corners, every endpoint timed, under the resolved hand-off constraints (top_flat_13d, PASS) | top_flat_13d (script of 194ae6c, layouts of e6a19f9 and d84d918) |
+| flat timing across the levels | 0 or more | | setup +0.2 ps, hold +7.2 ps, every mode at both corners, every endpoint timed, under the resolved hand-off constraints (top_flat_13d, PASS) | top_flat_13d (script of 194ae6c), top_flat_13e (same figures, with the layout check), layouts of e6a19f9 and d84d918 |
 | slew on the clock trees of both levels together | 320 ps (library limit; no SDC sets a lower one) | | 120.9 ps at SS, 90.8 ps at FF, no pin of either level over its limit (top_flat_13d) | top_flat_13d (194ae6c) |
 | skew and insertion at the port registers across the levels | | | skew up to 77.7 ps, insertion 368 to 510 ps at SS; crossings keep 4.6 ps of setup and 23.9 ps of hold (top_flat_13) | top_flat_13 (layouts of e6a19f9 and d84d918) |
 | SLVT share | at most 25% | 7.0% | 9.6%, 8.0% over the chip | `make targets` on both final layouts (e6a19f9, d84d918) |
@@ -144,9 +144,10 @@ PASS at every level counts as signed off.
   top_flat_13c), on an input path to a register that the ECO moved behind a port skew buffer.
   Read flat, the project's files take a tile register as the reference at the mean clock
   arrival. Flat timing now reads the top's resolved hand-off files, which name the top's
-  register, and reads +7.2 ps of hold and +0.2 ps of setup (top_flat_13d). It does not check
-  that those files were written from the layout that it times; `make signoff` writes them just
-  before.
+  register, and reads +7.2 ps of hold and +0.2 ps of setup (top_flat_13d, and top_flat_13e with
+  the same figures). Each resolved file names in its header the digest of the final layout that
+  it was resolved on, and flat timing fails on a file of another layout (`make flat-timing-test`,
+  case `stale_resolved`).
 - Run before the top's whole run on `top_final_12`, `make flat-timing` timed an older top
   netlist from the last whole run's folder with the new tiles and reported -11.6 ps inside the
   top; that result was discarded, and the run recorded for `top_final_12` reads the top from the
