@@ -251,7 +251,7 @@ signoff:
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
 	$(MAKE) BLOCK=zcull equiv scan-sim views views-check handoff-sdc
-	$(MAKE) xprop bist-sim targets flat-timing
+	$(MAKE) xprop bist-sim targets flat-timing stuck-at
 
 # hand-off views of both levels in one folder, with their digests
 HANDOFF := build/handoff
@@ -303,6 +303,19 @@ targets:
 	  --top build/zcull/final/zcull.def --chains build/zcull/place/reports/chains.rpt
 targets-test:
 	python3 tests/targets/run.py
+
+# stuck-at fault coverage of both final netlists in the scan capture model, and the engine and
+# the script fed known and bad inputs
+STUCK_AT_ENGINE := build/stuck_at/engine
+$(STUCK_AT_ENGINE): scripts/stuck_at/engine.cpp
+	mkdir -p $(@D)
+	g++ -std=c++17 -O2 -o $@ $<
+.PHONY: stuck-at stuck-at-test
+stuck-at: $(STUCK_AT_ENGINE)
+	python3 scripts/stuck_at.py --engine $(STUCK_AT_ENGINE) --out build/checks/stuck_at
+stuck-at-test: $(STUCK_AT_ENGINE)
+	python3 tests/stuck_at/engine_test.py --build build/stuck_at/test
+	python3 tests/stuck_at/bad_input.py --engine $(STUCK_AT_ENGINE)
 
 # Flat timing of the top with its tiles as netlists, from both levels' sign-off outputs, under
 # the top's resolved hand-off constraints (make handoff-sdc BLOCK=zcull): read flat, the project's

@@ -58,6 +58,7 @@ step python3 scripts/check_stage.py zcull eco
 step make BLOCK=zcull final equiv scan-sim
 step make BLOCK=zcull views views-check views-test
 step make bist-sim bist-faults targets targets-test
+step make stuck-at stuck-at-test
 
 # the mutants proved equal to the RTL after reset
 step make mutant-proof
