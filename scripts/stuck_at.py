@@ -584,10 +584,56 @@ def build(level, settings, libraries, tile_ports):
     for port, (direction, nets) in ports.items():
         if direction == "output" and port not in settings["unobserved"]:
             observed += [stem(net) for net in nets]
+    # where untestable faults lie, by the combinational cones around the SRAMs and non-scan flops
+    def holds_state(cell):
+        return SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell) or LATCH.match(cell) or CLOCK_GATE.match(cell)
+
+    def cone(nets, forward):
+        found, pending = set(), list(nets)
+        while pending:
+            net = pending.pop()
+            neighbours = loads.get(net, []) if forward else [drivers[net]] if net in drivers else []
+            for cell, instance, _ in neighbours:
+                if cell in ("port", MACRO, TILE) or holds_state(cell) or instance in found:
+                    continue
+                found.add(instance)
+                pins = liberty[cell]["outputs"] if forward else liberty[cell]["inputs"]
+                pending += [net_of(instance, pin) for pin in pins if net_of(instance, pin)]
+        return found
+
+    macro_nets = {"output": [], "input": []}
+    for instance, (cell, connections) in by_name.items():
+        if cell == MACRO:
+            for pin, nets in connections.items():
+                macro_nets[macro.get(pin, "input")] += nets
+    plain = [instance for instance, (cell, _) in by_name.items() if PLAIN_FLOP.match(cell)]
+    after_sram = cone(macro_nets["output"], True)
+    before_sram = cone(macro_nets["input"], False)
+    around_plain = cone([net_of(instance, "QN") for instance in plain if net_of(instance, "QN")], True)
+    around_plain |= cone([net for instance in plain for pin, nets in by_name[instance][1].items()
+                          if pin not in ("CLK", "QN") for net in nets], False)
+    where, joined = {}, set()
+    for instance, (cell, connections) in by_name.items():
+        if cell in (MACRO, TILE):
+            continue
+        if PLAIN_FLOP.match(cell):
+            where[instance] = "non-scan flops"
+        elif cell.split("_ASAP7")[0] in TIE:
+            where[instance] = "tie cells"
+        elif instance in after_sram:
+            where[instance] = "after the SRAM outputs"
+        elif instance in before_sram:
+            where[instance] = "ahead of the SRAM inputs"
+        elif instance in around_plain:
+            where[instance] = "around non-scan flops"
+        nets = [connections[pin][0] for pin in liberty[cell]["inputs"] if connections.get(pin)]
+        if len(nets) != len(set(nets)):
+            joined.add(instance)
+
     flops = sum(1 for cell, _ in by_name.values() if SCAN_FLOP.match(cell))
     return {"model": model, "sites": [site for site in sites if site[2] is not None or site[3] in ("clock", "bist")],
             "observed": observed, "access": [node for node in access if node], "chained": len(chained),
-            "access_run": settings["access_run"],
+            "access_run": settings["access_run"], "where": where, "joined": joined,
             "scan_flops": flops, "cells": len(by_name)}
 
 
@@ -725,6 +771,17 @@ def summary(level, classes, counts, built, seconds, copies=1):
     lines.append(f"{'total':<10} {total:>9}  stuck-at 0 and 1 on every pin of every logic cell")
     lines.append(f"{'bist':<10} {bist:>9}  SRAM macro pins, exercised by the March C- BIST (by rule, not counted above)")
     lines.append(f"fault coverage {100 * found / total:.2f}%, test coverage {100 * found / (total - totals['redundant']):.2f}%")
+    redundant = [instance for (instance, _, _), outcome in classes.items() if outcome == "redundant"]
+    lines.append(f"redundant on cells with two inputs on one net: {sum(name in built['joined'] for name in redundant)}, "
+                 f"on tie cells: {sum(built['where'].get(name) == 'tie cells' for name in redundant)}")
+    blocked = {}
+    for (instance, _, _), outcome in classes.items():
+        if outcome == "blocked":
+            place = built["where"].get(instance, "elsewhere")
+            blocked[place] = blocked.get(place, 0) + 1
+    if blocked:
+        lines.append("blocked " + ", ".join(f"{place}: {count}" for place, count in sorted(blocked.items(),
+                                                                                       key=lambda item: -item[1])))
     return lines, {name: totals[name] * copies for name in totals}
 
 
