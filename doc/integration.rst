@@ -145,8 +145,8 @@ Scan
 ~~~~
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en``.
-Chains 2i and 2i+1 pass through tile i. Each chain holds 4,538 or 4,539 flip-flops in the current
-placement, so a full load takes 4,539 shift cycles. The chain table gives their order. The
+Chains 2i and 2i+1 pass through tile i. Each chain holds 4,545 or 4,546 flip-flops in the final
+layout, so a full load takes 4,546 shift cycles. The chain table gives their order. The
 tester stops ``clk``, sets SCAN_MODE (code 0x2) to 1 through the TAP, then shifts at 200 MHz with
 ``scan_en`` high and captures at speed with ``scan_en`` low. Every port but the TAP is given 2 ns
 of the 5 ns shift cycle outside the block. ``scan_out`` is held at 0 while ``scan_en`` is low,
@@ -156,6 +156,14 @@ In test mode ``rst_n`` drives the core reset directly, bypassing its synchronize
 holds ``rst_n`` high through at-speed capture and asserts it only in capture cycles at the
 shift rate, because its paths cross the whole die and are timed at speed only in functional
 mode, from the synchronizer.
+
+The block hands off no test patterns. On its final netlists, the capture cycle of these chains
+with ``scan_en`` at 0 and SCAN_MODE at 1 detects 95.96% of the stuck-at faults on the tile's cell
+pins and 93.78% of the top's (95.30% over the chip, 99.20% of the faults that a test can
+detect), with the scan path, the scan enable's stuck-at 0 and the clock trees credited to the
+chain test, and the SRAM pins left to BIST (record "Stuck-at fault coverage"). The faults that
+no capture reaches lie mostly around the SRAMs, whose outputs are unknown in capture, so a chip
+ATPG run should treat the SRAM outputs as X or use patterns that write and read them.
 
 Hand-off views
 --------------

@@ -486,14 +486,14 @@ in order of y, and each tile's share is cut into two serpentine segments. Each s
 stays in one piece beside its tile, and its lockup latch stands at the tile's pin. An earlier
 stitching, which gave each flop to the nearest tile with room left, spread the shared logic of
 the east end across the die and left a latch 296 um from its tile's ``scan_in``. The stitched
-chains of top_eco_8 are:
+chains of the final layout top_final_13 are:
 
 ==================  =================  ===============  ===========  ===============================
 chains              top flip-flops     tile             total        lockup latches
                                        flip-flops
 ==================  =================  ===============  ===========  ===============================
-16, two per tile    1,249 or 1,250     3,290            4,539 or     one at each tile entry, and
-                                                        4,540        one before the AXI registers
+16, two per tile    1,255 or 1,256     3,290            4,545 or     one at each tile entry, and
+                                                        4,546        one before the AXI registers
                                                                      in some chains
 ==================  =================  ===============  ===========  ===============================
 
@@ -837,13 +837,16 @@ top layout to GDS                                  done (top_final_13), with an 
 top sign-off                                       SIGNOFF PASS (top_signoff_5)
 top equivalence, scan shift and BIST simulation    pass on the final netlist
 flat timing across both levels                     meets in every mode at both corners
-                                                   (top_flat_13d)
+                                                   (top_flat_13d, top_flat_13e)
+stuck-at fault coverage of the scan capture        95.30% over the chip, 99.20% of the testable
+                                                   faults, none undecided (stuck_at_2)
 top views for chip integration                     LEF and Liberty at three corners, never more
                                                    than 0.24 ps optimistic against the netlist
                                                    (top_views_2)
 hand-off constraints                               one resolved file per mode and corner at both
                                                    levels, every slack equal to the project's
-                                                   files (handoff_sdc_1, handoff_sdc_2)
+                                                   files, each naming its layout's digest
+                                                   (handoff_sdc_1, handoff_sdc_2, handoff_sdc_3)
 release run from a clean checkout                  SIGNOFF PASS at both levels under the release
                                                    bars, same layouts (commits f45a612, 959fd30,
                                                    f6fb20f and c924379)

@@ -59,6 +59,10 @@ What is closed:
   unknown control output after reset, the targets that the sign-off command does not measure,
   each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`);
+- the stuck-at fault coverage that the scan chains give on both final netlists, with no fault
+  left undecided (`make stuck-at`, run stuck_at_2, record "Stuck-at fault coverage"): 95.30%
+  over the chip, 99.20% of the testable faults, where the chain test's faults are credited by
+  rule and the SRAM pins left to BIST;
 - the abstract LEF and Liberty views of both levels at the slow, typical and fast corners for
   chip integration, timed port by port against each level's final netlist (`make views-check
   BLOCK=...`: the top's never more than 0.24 ps optimistic and up to 19.18 ps pessimistic, run
@@ -111,6 +115,7 @@ files of commit e6a19f9, and the runs named in each row; the top's whole sign-of
 | tile utilization | 72% | 73.6% routed | | `make targets` (d84d918) |
 | channels between tiles | at most 8 um | | 7.776 um | `make targets` (e6a19f9) |
 | detailed routing | no violation | 0 | 0 | tile sign-off (d84d918), top_signoff_5 (ae7d336) |
+| stuck-at fault coverage (fault / test coverage) | none set | 95.96% / 100.00% | 93.78% / 97.36%; 95.30% / 99.20% over the chip | stuck_at_2 (scripts of d5fc5ce, layouts of e6a19f9 and d84d918) |
 
 The top's timing figures at sign-off read each tile through its Liberty view, an abstract, and
 each SRAM through a typical-only Liberty derated by 10%, so they are estimates; flat timing
@@ -167,7 +172,15 @@ PASS at every level counts as signed off.
   flat design under the hand-off constraints their worst setup and hold differ by at most
   0.28 ps in func mode, and the router's timer reads -0.01 ps of setup at the endpoint of the open item
   `zcull_eco_setup` (timer_probe_1); in every mode no endpoint has less hold than +7.15 ps in
-  the router's timer (timer_probe_2).
+  the router's timer (timer_probe_2). Each joined pair also leaves stuck-at faults that no test
+  can detect: 8,812 of the tile's 9,186 redundant faults and 23,221 of the top's 28,781 lie on
+  these cells (stuck_at_2), 3.9 points of the tile's fault coverage.
+- The stuck-at coverage credits the faults of the scan path, the scan enable's stuck-at 0 and
+  the clock trees to the chain test by rule (35,326 of the tile's faults and 125,182 of the
+  top's), without simulating a shift with them, and leaves the SRAM pins to BIST. The top's
+  19,975 blocked faults lie mostly around the SRAMs, whose outputs are unknown in capture; no
+  patterns that write and read an SRAM were made. No patterns were compacted or written for a
+  tester, and transition faults were not graded.
 - For an output's setup check the router's timer takes the early clock arrival at the register
   named as the mean-arrival reference, OpenSTA (and so the sign-off) its late one. Under the
   resolved hand-off files `sc_idx[46]` keeps +43.28 ps in OpenSTA and +2.20 ps in the router's
@@ -189,7 +202,8 @@ PASS at every level counts as signed off.
 The project needs the machine's installed tools: the sign-off command `signoff`, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and KLayout, and the
 synthesis, place-and-route, simulation and equivalence tools that the document "Tools" (in `tools/`) lists with
-their versions. `make model` also needs Debian's `rumur`.
+their versions. `make model` also needs Debian's `rumur`, and `make stuck-at` Debian's `z3` and
+`g++`.
 
 | command | what it does |
 |---|---|
@@ -204,6 +218,7 @@ their versions. `make model` also needs Debian's `rumur`.
 | `make bist-sim`, `make bist-faults`, `make targets`, `make flat-timing` | BIST through the TAP on the top's final netlist, the same with one stuck bit in each macro in turn, the targets that the sign-off command does not measure, and flat timing of the top with its tiles as netlists (after both sign-off runs and `make handoff-sdc BLOCK=zcull`) |
 | `make targets-test`, `make flat-timing-test`, `make handoff-sdc-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
+| `make stuck-at`, `make stuck-at-test` | the stuck-at fault coverage of both final netlists in the scan capture model; its engine and script on known and bad inputs |
 | `make timer-probe` | the same paths timed by OpenSTA and by the router's timer, and the cells with inputs on one net (after `make flat-timing` and `make handoff-sdc BLOCK=zcull`) |
 | `make handoff-sdc BLOCK=...` | each mode's constraints resolved on the final layout at every corner for the hand-off, and timed against the project's files |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, resolved SDC per mode and corner, chain and BIST tables) in `build/handoff`, with their digests |
@@ -222,12 +237,12 @@ link to a cache folder.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `lib/` (SRAM, clock gate, synchronizer and fixed buffer wrappers) |
 | `models/` | the simulation model of the 64x64 register file macro |
 | `tb/` | the self-checking testbench and reference model |
-| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target, flat timing, views and hand-off constraints checks |
+| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target, flat timing, views, hand-off constraints and stuck-at checks, with their own inputs in `tests/cases/` |
 | `model/` | Murphi models of the record path |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
 | `tools/` | tool command lines, synthesis script, hooks and versions |
-| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, the views check, the hand-off constraints, the timer probe, chain table, GDS merge, layout picture |
+| `scripts/` | the SRAM Liberty copy, floorplan, Vt and target checks, flat timing, the views check, the hand-off constraints, the timer probe, the stuck-at coverage and its engine, chain table, GDS merge, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, and the chain and BIST instruction tables |
 | `runs/` | the run table and the records of runs that decided something |
