@@ -30,7 +30,9 @@ under the release bars, every recorded figure matching, and every own check in i
 views checks and the hand-off constraints of both levels and the slew in flat timing among
 them. Its flat timing still read the project's own files (+1.6 ps setup, +2.8 ps hold); later
 commits read the resolved hand-off files (top_flat_13d). The release runs of commits f45a612,
-959fd30 and f6fb20f had done the same with fewer own checks.
+959fd30 and f6fb20f had done the same with fewer own checks. `make signoff` has since gained the
+layout digest in the resolved hand-off files and the stuck-at coverage, which no release run has
+yet included; each was run on the same layouts (top_flat_13e, stuck_at_2).
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
@@ -73,17 +75,19 @@ What is closed:
   against the project's files: every endpoint's and input's slack equal in all 21 files (`make
   handoff-sdc`, runs handoff_sdc_1 and handoff_sdc_2, recorded in "Hand-off constraints");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
-  `make views-test`, `make handoff-sdc-test`, `make checks-test`, and the stuck bits of `make
-  bist-faults`), as the records "Targets outside the sign-off command", "Flat timing of the
-  top", "Timing views of both levels", "Hand-off constraints" and "Own checks on bad inputs" show.
+  `make views-test`, `make handoff-sdc-test`, `make checks-test`, `make stuck-at-test`, and the
+  stuck bits of `make bist-faults`), as the records "Targets outside the sign-off command", "Flat
+  timing of the top", "Timing views of both levels", "Hand-off constraints", "Stuck-at fault
+  coverage" and "Own checks on bad inputs" show.
 
 What is open: `signoff/pending` lists the flow's own setup figures at the top's route and ECO
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
 `top_final_13` passes in every mode with every endpoint timed and no pin of either level over
-its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 21e2e3f in a clean clone with an empty HOME
-(14 steps in 1,315 s, the views checks of both levels and their bad views, the 32 BIST fault
-runs and the mutant proofs among them), rebuilding both levels to the same DEFs. The sign-off's function groups,
+its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 2e77b60 in a clean clone with an empty HOME
+(15 steps in 1,526 s, the views checks of both levels and their bad views, the 32 BIST fault
+runs, the mutant proofs and the stuck-at coverage with its tests among them), rebuilding both
+levels to the same DEFs and the same stuck-at figures as stuck_at_2. The sign-off's function groups,
 and the tile's hand-off constraints with their bad-input test, run beside the flow; the top's
 hand-off constraints run in `make signoff` and `make handoff`, not in CI.
 The record "Top timing closure" shows how the top's timing came from -217 ps to met, and
