@@ -71,9 +71,9 @@ chip        2,602,714  2,072,680  407,790  19,975   102,269    0          95.30%
 
 The chip row counts the tile eight times. Every one of the 6,580 scan flops of the tile and
 20,093 of the top lies on a chain. The run took three minutes at eight engine runs side by side;
-the tile's engine runs simulated up to 29,312 random patterns each and the solver wrote 4,003
-more, the top's 24,512 and 12,198. The patterns were not merged or compacted, so these are no
-tester pattern count. The top's 13,312 SRAM pin faults are outside the table.
+each of the tile's engine runs kept up to 29,312 random patterns (the words of 64 that detected
+a new fault) and the solver wrote 4,003 more over all eight, the top's 24,512 and 12,198. The
+patterns were not merged or compacted, so these are no tester pattern count. The top's 13,312 SRAM pin faults are outside the table.
 
 Redundant faults
 ----------------

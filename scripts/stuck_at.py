@@ -763,7 +763,7 @@ def summary(level, classes, counts, built, seconds, copies=1):
     total = sum(totals.values())
     found = totals["detected"] + totals["chain"]
     lines = [f"{level}: {built['cells']} cells, {built['scan_flops']} scan flops, {built['chained']} in chains, "
-             f"up to {counts.get('random', 0)} random patterns a run and {counts.get('deterministic', 0)} "
+             f"up to {counts.get('random', 0)} random patterns kept a run and {counts.get('deterministic', 0)} "
              f"from the solver, {seconds:.0f} s",
              f"{'class':<10} {'faults':>9}  meaning"]
     for name, meaning in CLASSES:
