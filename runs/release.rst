@@ -9,6 +9,37 @@ the project's own checks:
 
   make signoff SIGNOFF_ARGS="--release -j 6"
 
+Commit f3c2339
+--------------
+
+The fifth release run, from a fresh clone of commit f3c2339, is the first whose ``make signoff``
+checks the layout digest of the resolved hand-off files in flat timing and measures the stuck-at
+coverage. It started at 22:05 and ended at 00:20 (135 minutes, the flow at 8 threads, no other
+run on the machine) with exit status 0, and rebuilt both final layouts to the same DEFs,
+``4e15be86...`` and ``120e7c8a...``.
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 27 groups pass
+tile equivalence and scan shift    pass
+tile views against the netlist     pass, optimistic by 0.23 ps and pessimistic by
+                                   0.63 ps at most
+tile hand-off constraints          pass, 9 of 9 files time as their sources
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass, about 95 minutes
+top equivalence and scan shift     pass
+top views against the netlist      pass, optimistic by 0.24 ps and pessimistic by
+                                   19.18 ps at most
+top hand-off constraints           pass, 12 of 12 files time as their sources
+no unknown control output          pass
+BIST on the final netlist          pass
+targets                            all 9 met
+flat timing                        pass under the resolved files, setup +0.2 ps and
+                                   hold +7.2 ps, worst clock pin 120.9 ps at SS
+stuck-at coverage                  pass, the figures of stuck_at_2 (95.30% over the
+                                   chip, 99.20% of the testable faults)
+=================================  ===================================================
+
 Commit c924379
 --------------
 
