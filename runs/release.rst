@@ -26,7 +26,7 @@ tile equivalence and scan shift    pass
 tile views against the netlist     pass, optimistic by 0.23 ps and pessimistic by
                                    0.63 ps at most
 tile hand-off constraints          pass, 9 of 9 files time as their sources
-top sign-off, release bars         SIGNOFF PASS, 30 groups pass, about 95 minutes
+top sign-off, release bars         SIGNOFF PASS, 30 groups pass
 top equivalence and scan shift     pass
 top views against the netlist      pass, optimistic by 0.24 ps and pessimistic by
                                    19.18 ps at most
