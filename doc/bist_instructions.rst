@@ -33,7 +33,9 @@ Running BIST
 ------------
 
 A run needs ``clk`` running and ``rst_n`` released. A request made while ``rst_n`` is asserted is
-lost, and one made during a run is ignored. A request made during save, restore, clear or the
+lost, and one made during a run is ignored. ``trst_n`` asserted within three ``clk`` cycles after
+the Update-DR of BIST_RUN (the falling ``tck`` edge in that state) may cancel the request; a run
+already started goes on. A request made during save, restore, clear or the
 clear after reset waits until that operation has finished. The rasterizer streams are held and
 STATUS.busy is high from the request until the run has written its last word, and a COMMAND
 written in that time is rejected. The run overwrites every record and leaves each at 0xFFFF, so
@@ -113,7 +115,7 @@ element  order      operations  purpose
 A run takes 715 cycles of ``clk`` in the controller. It waits 256 cycles after done falls before
 it clears the fail bits, so that a reader that has just seen done never captures them while they
 change. The 7 elements then take 65 cycles each, and 4 more cycles let the last reads reach the
-comparators. The request takes about 3 further cycles to cross from
-``tck`` to ``clk`` and at least 6 to pass the quiesce gate, more while blocks are in flight or an
-operation runs. With idle streams done therefore rises about 725 cycles after Update-DR, which
+comparators. The request takes about 3 further cycles to cross from ``tck`` to ``clk`` and at
+least 6 to pass the quiesce gate, more while blocks are in flight or an operation runs, and for
+as long as a shader core holds ``sc_ready`` low with its quad buffers full. With idle streams done therefore rises about 725 cycles after Update-DR, which
 is 0.5 us at 1.45 GHz.

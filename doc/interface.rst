@@ -103,9 +103,9 @@ port               dir    width  function
 ``rast_dzdy``      in     256    plane slope in y, 4.28, 32 bits per tile
 =================  =====  =====  ==============================================================
 
-``rast_ready`` is low while ``rst_n`` is asserted, while records are being cleared after a
-reset, and while save, restore, clear or BIST holds the streams. A stream is otherwise ready
-at the full rate of one block per cycle while its tile keeps up.
+``rast_ready`` is low from the first ``clk`` edge after ``rst_n`` falls until the records have
+been cleared after its release, and while save, restore, clear or BIST holds the streams. A
+stream is otherwise ready at the full rate of one block per cycle while its tile keeps up.
 
 Shader core quad streams (south)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ Tile memory (east)
 ~~~~~~~~~~~~~~~~~~
 
 Save and restore move records between the SRAMs and the chip's tile memory, one 256-bit record
-per request, at byte address ``BASE + 32*(64*tile + position)``.
+per request, at byte address ``BASE + 32*(64*tile + position)``. Addresses wrap modulo 2^32.
 
 ==================  =====  =====  =============================================================
 port                dir    width  function
@@ -148,7 +148,8 @@ port                dir    width  function
 ``tm_rsp_rdata``    in     256    record read
 ==================  =====  =====  =============================================================
 
-Every read request gets exactly one response, in request order, after any number of cycles.
+An offered request stays unchanged until it is taken. Every read request gets exactly one
+response, in request order, after any number of cycles.
 Responses have no backpressure. Writes need no response. The memory side belongs to the
 ``rst_n`` domain of the chip: it returns no response after ``rst_n`` for a request made before
 it. At most 16 reads are outstanding.
@@ -212,15 +213,19 @@ writes.
 An operation uses the BASE of the cycle in which its command is accepted. Later writes to BASE
 and ``s_axi_aresetn`` do not move it. A COMMAND write takes effect, and a counter write clears
 its counter, at the ``axi_clk`` edge W at which ``s_axi_bvalid`` rises, one ``axi_clk`` cycle
-after the later of the AW and W handshakes. A port handshake (on ``rast_`` or ``sc_``) at
-``clk`` edge e is counted at edge e+2, so the events of handshakes at edges W-1 and W are lost
-and later ones count from 0. A class is counted when the tile's update reaches the top.
+after the later of the AW and W handshakes. A read returns the value that its register holds at
+the ``axi_clk`` edge at which ``s_axi_rvalid`` rises, one ``axi_clk`` cycle after the AR
+handshake. A port handshake (on ``rast_`` or ``sc_``) at ``clk`` edge e is counted at edge e+2,
+so the events of handshakes at edges W-1 and W are lost and later ones count from 0. A block's
+class is counted at the third ``clk`` edge after the tile's update for the block enters the top
+update register: edge 10 for a block issued at edge 0 in the Euphrates-ZCULL specification,
+section Record loop.
 
 A COMMAND that is accepted before STATUS.busy shows a BIST request runs first, and BIST follows
 it with the streams held in between. STATUS.done is set when an operation started by COMMAND
-ends, in the ``axi_clk`` cycle in which STATUS.busy falls, unless a BIST run follows it, in which
-case STATUS.busy stays high until the run has cleared the records. An operation abandoned by
-``rst_n`` does not set it.
+ends, in the ``axi_clk`` cycle in which STATUS.busy falls. When a BIST run follows, STATUS.done
+is set as the operation ends, and STATUS.busy stays high until the run has cleared the records.
+An operation abandoned by ``rst_n`` does not set STATUS.done.
 
 Counters, one set per tile, 32 bits, wrapping:
 
@@ -233,14 +238,13 @@ c   name                counts
 3   straddled           blocks of class straddling
 4   quads_sent          quads taken by the shader core on ``sc_`` (slots, not transfers)
 5   hazard_stalls       ``clk`` cycles in which a block waits at issue for an earlier update to
-                        its position
+                        its position, whether or not it also lacks a credit
 ==  ==================  =========================================================================
 
 A write to a counter sets it to 0, whatever the data and strobes. An event in the same cycle as
-that write is lost. Counters are cleared by ``rst_n`` and not by ``s_axi_aresetn``. Classes are
-counted when the tile's update for the block reaches the top, and bypassed blocks count in
-blocks_in alone. Words 6 and 7 of each tile's window (``0x118 + 0x20*i`` and ``0x11C + 0x20*i``)
-hold no counter: they read 0, and a write to them changes no counter.
+that write is lost. Counters are cleared by ``rst_n`` and not by ``s_axi_aresetn``. Bypassed
+blocks count in blocks_in alone. Words 6 and 7 of each tile's window (``0x118 + 0x20*i`` and
+``0x11C + 0x20*i``) hold no counter: they read 0, and a write to them changes no counter.
 
 TAP instructions
 ----------------
@@ -284,7 +288,12 @@ COMMAND (save, restore, clear) during traffic  the rasterizer streams are held; 
                                                has returned its update and that update is
                                                written, then the streams are released; quads
                                                of those blocks go on to the shader cores
-                                               during the operation
+                                               during the operation. A block's update waits
+                                               behind its quads once the tile's and the top's
+                                               quad buffers are full, so the operation also
+                                               waits while a shader core holds ``sc_ready``
+                                               low with its buffers full, and finishes only
+                                               once the shader cores take their quads
 BIST_RUN during traffic                        as for COMMAND; March C- ends by clearing every
                                                record to 0xFFFF
 BIST_RUN during save, restore or clear         the operation finishes first, then BIST runs
@@ -318,35 +327,40 @@ reset              minimum length              effect of this reset alone
                                                while it is low. Core traffic goes on, and tiles bypass from
                                                the next block issued.
 ``trst_n``         one ``tck`` period           the TAP enters Test-Logic-Reset and ``test_mode`` falls;
-                                               a BIST run already started goes on
+                                               a BIST run already started goes on. ``trst_n``
+                                               asserted within three ``clk`` cycles after the
+                                               Update-DR of BIST_RUN (the falling ``tck`` edge
+                                               in that state) may cancel the request
 =================  ==========================  =============================================================
 
 With ``test_mode`` set, the reset synchronizer of ``rst_n`` is bypassed: the release of ``rst_n``
 reaches the logic two ``clk`` edges sooner than in functional mode, and ``rast_ready`` rises two
 cycles sooner after the clear that follows it.
 
-No port accepts a transfer while the logic behind it is in reset: ``rast_ready``, ``sc_valid``
-and ``tm_req_valid`` are low while ``rst_n`` is low, and ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while ``s_axi_aresetn`` is low.
-``rast_ready``, ``sc_valid`` and ``tm_req_valid`` are registers reset by the synchronized
-``rst_n`` one edge ahead of the logic behind them: they are low from the first ``clk`` edge
-after ``rst_n`` falls, and that logic is reset from the next edge. A block or quad transfer
-completed at that first edge is discarded with the rest of the work in flight. The AXI4-Lite
-ready and valid outputs are gated by ``s_axi_aresetn`` itself, so they are low in every cycle in
-which it is low. An access in the first cycle after a reset ends is served normally, except that
-``rast_ready`` stays low until the records have been cleared.
+No port accepts a transfer while the logic behind it is in reset. ``rast_ready``, ``sc_valid``
+and ``tm_req_valid`` are registers reset by the synchronized ``rst_n`` one edge ahead of the
+logic behind them: they are low from the first ``clk`` edge after ``rst_n`` falls, and that
+logic is reset from the next edge. A block or quad transfer completed at that first edge is
+discarded with the rest of the work in flight. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated by ``s_axi_aresetn`` itself,
+so they are low in every cycle in which it is low. An access in the first cycle after a reset
+ends is served normally, except that ``rast_ready`` stays low until the records have been
+cleared.
 
 Tile ports
 ----------
 
 The tile ``zcull_tile`` has one parameter, ``L`` (quad-test lanes, 4, 8 or 16, default 16). Every
-port but the clock is registered inside the tile. ``rst`` is synchronous and active high.
+port but the clock is registered inside the tile. ``rst`` is synchronous and active high, and one
+cycle of it resets the tile. Given the minimum length of ``rst_n``, the top holds it high for at
+least 8 cycles, and for at least 10 in functional mode, where the release of ``rst_n`` passes its
+synchronizer.
 
 ==================  =====  =====  ==============================================================
 port                dir    width  function
 ==================  =====  =====  ==============================================================
 ``clk``             in     1      core clock
-``rst``             in     1      synchronous reset
+``rst``             in     1      synchronous reset, at least one cycle
 ``blk_valid``       in     1      a block arrives; the top sends one only while it holds a credit
 ``blk_pos``         in     6      block position
 ``blk_cov``         in     64     pixel coverage
