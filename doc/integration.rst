@@ -21,13 +21,16 @@ east    tile memory (``tm_``), AXI4-Lite (``s_axi_``) and ``axi_clk_en``
 west    TAP, scan, ``clk`` and ``rst_n``
 ======  ====================================================================
 
-Signals route on M1 to M7, and M8 and M9 carry the block's power mesh. The block is fed from 40
-bumps in an 8 x 5 array centred on it, on a 50 um pitch with VDD and VSS alternating, and each
-bump has a 25 um pad over the M9 straps. The block's budget for static drop (3% per rail at 1.25
-times peak load) assumes bumps at these places. A tile draws 20.5 mW in the testbench's workload,
-and each SRAM is counted at 2 mW. On the final layout the block draws 318.4 mW at the typical
-corner in that workload (top_signoff_5), an estimate, since the SRAMs' power rests on that
-count.
+Signals route on M1 to M7, and M8 and M9 carry the block's power mesh. The block is fed from 48
+bumps in an 8 x 6 array centred on it, on a 50 um pitch with VDD and VSS alternating: the columns
+start 9.03 um inside its west edge, and the north and south rows lie 8.38 um inside its north and
+south edges. Each bump has a 25 um pad over the M9 straps, and the pads of the north and south
+rows overhang the block's edges. The sign-off feeds each bump at nine points on the M9 straps
+under its pad, and each bump of the north and south rows at six. The block's budget for static
+drop (3% per rail at 1.25 times peak load) assumes bumps at these places. A tile draws 20.5 mW in
+the testbench's workload, and each SRAM is counted at 2 mW. On the final layout the block draws
+318.4 mW at the typical corner in that workload (top_signoff_5), an estimate, since the SRAMs'
+power rests on that count.
 
 Clocks
 ------
@@ -78,14 +81,19 @@ its shader core. The rasterizer must hold a block until it transfers, and must e
 ``rast_ready`` to fall at any time, because save, restore, clear and BIST hold the streams. A
 shader core may hold ``sc_ready`` low for any time. Its transfer stays unchanged until it is
 taken, quads arrive in the order of their blocks, and a block with no surviving quad sends
-nothing. The rasterizer is adjacent to the north edge and is given 275 ps of the cycle outside
-the block. The shader cores are across the GPU and are given 345 ps.
+nothing. Save, restore, clear and BIST start only once every block already taken has returned
+its update, which waits behind the block's quads once the tile's and the top's quad buffers are
+full, so while a shader core holds ``sc_ready`` low with its buffers full they wait, and they
+finish only once the shader cores take their quads. The rasterizer is adjacent to the north
+edge and is given 275 ps of the cycle outside the block. The shader cores are across the GPU and
+are given 345 ps.
 
 Tile memory
 -----------
 
 The block saves and restores its 512 records in a 16 KiB region at BASE, one 256-bit record per
-request at ``BASE + 32*(64*tile + position)``. The tile memory must meet these rules:
+request at ``BASE + 32*(64*tile + position)``, modulo 2^32. The tile memory must meet these
+rules:
 
 - Requests transfer with valid/ready, and a write gets no response.
 - Every read gets exactly one response, in request order, and responses have no backpressure.
@@ -171,7 +179,11 @@ Hand-off views
 ==================================  ========================================================
 view                                contents
 ==================================  ========================================================
-GDS                                 the top with its tiles and SRAMs merged
+GDS                                 the top with its tiles merged and the 32 SRAM instances
+                                    as empty cells (``fakeregfile_64x64``, for which the kit
+                                    has no layout), which chip assembly replaces with the
+                                    memory's own layout, by cell name and orientation as
+                                    placed
 abstract LEF                        ``zcull`` pins, supply pins and blockages, for placing the
                                     block in the chip
 Liberty                             ``zcull`` timing model at the slow, typical and fast
