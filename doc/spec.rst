@@ -112,6 +112,11 @@ straddling, s surviving quads               max(16/L, ceil(s/4))
 bypassed, n covered quads                   max(1, ceil(n/4))
 ==========================================  ==========================
 
+The table holds at L = 16. At L below 16 a block takes one pass per lane group that holds a
+covered quad, or for an accepted block a full quad (see Tile units). With P such groups, at most
+16/L, a straddling block takes max(1, P, ceil(s/4)) cycles and an accepted block
+max(1, ceil(n/4), P).
+
 A culled block thus costs one cycle, and an accepted block that covers its whole area costs
 four. A block at the position of a block still in the record loop waits at issue, as described
 under Record loop.
@@ -263,19 +268,23 @@ Save, restore and clear
 
 A write to COMMAND starts one operation on all 512 records. Save copies every record to tile
 memory, restore loads every record from it, and clear writes 0xFFFF to every record. The record
-of tile t at position p lies at byte address ``BASE + 32*(64*t + p)``, so the records occupy
-16 KiB of tile memory.
+of tile t at position p lies at byte address ``BASE + 32*(64*t + p)`` modulo 2^32, so the
+records occupy 16 KiB of tile memory.
 
 Every operation passes the quiesce gate first. The gate drops ``rast_ready`` on every stream and
 waits until every block already taken has been issued and its update written, which leaves every
 scoreboard, tile input buffer and update pipeline empty. Quads already on their way to the shader
 cores continue to flow during the operation. The operation then owns the SRAM ports through the
-maintenance path of each record path. Save reads the records from the SRAMs and issues one
-256-bit write request per record. Restore issues one read request per record, keeps at most 16
-reads outstanding, and writes each response to the four macros that hold its record. Clear
-writes all 64 words of all 32 macros at once in 64 cycles. The order of the requests is free.
-When the last write has landed, the streams are released, STATUS.busy falls and STATUS.done is
-set.
+maintenance path of each record path. Save reads the records from the SRAMs and issues one 256-bit
+write request per record. Restore issues one read request per record, keeps at most 16 reads
+outstanding, and writes each response to the four macros that hold its record. Clear writes all 64
+words of all 32 macros at once in 64 cycles. Save sends one record every 7 cycles and restore one
+read request every second cycle, so with idle streams and a tile memory that takes every request
+at once, a save takes about 3,600 cycles (2.5 us) from the edge at which its command takes effect
+to the fall of STATUS.busy, and a restore about 1,035 cycles plus the read latency (0.7 us) while
+reads return within about 28 cycles. With a longer latency the 16 outstanding reads set the pace,
+about 32 x (latency + 4) cycles. The order of the requests is free. When the last write has
+landed, the streams are released, STATUS.busy falls and STATUS.done is set.
 
 The save/restore engine drives ``hold`` to every record path, which registers it once and drops
 ``rast_ready`` while its copy is high. Blocks already taken keep issuing. ``path_idle`` is a
@@ -577,9 +586,11 @@ and M9 carry power. In the top, M1 and M2 rails under the rows are crossed by M5
 2.16 um (twice the tile's pitch), M6 straps at 5.4 um and M7 straps at 5.4 um, which land on the tiles'
 M6 pins. The tiles' grid keeps a halo of 0.3 um, so that no M5 strap of the spine ends against a
 tile's M5 pin. M9 is thin, so M8 and M9 form a dense mesh of 0.48 um straps on a 1.2 um pitch,
-which fills 40% of each layer with each net. The bumps form an 8 x 5 array centred on the die,
-on a 50 um pitch with VDD and VSS alternating, and each has a 25 um pad. The sign-off feeds each
-net only at its own bumps, at nine points on the three M9 straps under each pad.
+which fills 40% of each layer with each net. The bumps form an 8 x 6 array of 48 centred on the
+die, on a 50 um pitch with VDD and VSS alternating, its north and south rows 8.38 um inside the
+die's edges, and each has a 25 um pad. The sign-off feeds each net only at its own bumps, at nine
+points on the three M9 straps under each pad, and at six under the pads of the north and south
+rows, which overhang the die.
 
 In top_route_4 global routing overflowed by 260,498 tracks, nearly
 all of them east to west in the spine, because 2,280 nets crossed its middle (x = 184 um) where
