@@ -92,9 +92,9 @@ specification lists under Record loop.
      - high
      - Bumps feed the grid over their pad footprint, M8 and M9 form a dense mesh, and the split
        is 2.0% in the top and 0.4% in the tile.
-     - IR runs on the placed tile and top (0.31% and 1.97% on the worse rail, records Tile power
-       grid pitch and Top power grid), sign-off ir at both levels (0.11% in the tile, 1.21% in
-       top_signoff_5)
+     - IR runs on the placed tile and on the top's first floorplan (0.31% and 1.97% on the worse
+       rail, records Tile power grid pitch and Top power grid), sign-off ir at both levels (0.11%
+       in the tile, 1.21% in top_signoff_5)
    * - R10
      - The kit's SRAM Liberty charges 1.345 pJ per edge on each of two clocks, 7.8 mW per macro
        and 253 mW in all, where each SRAM counts 2 mW.

@@ -671,8 +671,11 @@ the workload run with every tile fed straddling blocks back to back, and each SR
 The static drop was measured on each placed level with every input toggling 0.25 times a cycle,
 which the timer carries through the logic. A tile then draws about 74 mW, against 20.5 mW in the
 tile's sign-off power for the workload, so this load is pessimistic. The top's run counts each
-tile at its placed power and each SRAM at 2 mW, 850 mW in all, and feeds each rail at the
-nine points under each of its bumps.
+tile at its placed power and each SRAM at 2 mW, and feeds each rail at the points under each of
+its bumps. The first three rows of the top were measured on the first floorplan (record Top
+power grid), with a 70.2 um spine, a die 245.16 um high and so an 8 x 5 array of 40 bumps, M5
+and M6 straps at half their final pitch, and 850 mW in all. The last row is the final floorplan,
+with its 8 x 6 array and 883 mW in all (top_place_ir_1).
 
 =====================================================  ========  ========  =======
 level and load                                         VDD       VSS       share
@@ -682,14 +685,18 @@ top, tiles at 74 mW                                    1.68%     1.97%     2.0%
 top, tiles at 13.2 mW (their area at 2 W/mm2)          1.25%     1.19%     2.0%
 top, tiles at 74 mW, with the sign-off's M8 and M9     1.89%     2.19%     2.0%
 resistance
+top, final floorplan, tiles at 74 mW                   2.49%     2.00%     2.0%
 =====================================================  ========  ========  =======
 
-The two levels together drop 2.28% on VSS at the pessimistic load, within 2.4%. The platform has
-no resistance for M8 and M9, and the flow takes the extraction rules' values, about 20% below
-the 0.401 ohm a square that the sign-off uses. With the sign-off's value the top's VSS drop is
-over its share at the pessimistic load, and the sum is 2.50%. On the first grid most of the top's drop lay
-in the mesh (2.80% on VDD, and 0.86% with M8 and M9 taken as ideal), which led to the dense
-mesh and the 25 um pads.
+On the first floorplan the two levels together dropped 2.28% on VSS at the pessimistic load,
+within 2.4%. The platform has no resistance for M8 and M9, and the flow takes the extraction
+rules' values, about 20% below the 0.401 ohm a square that the sign-off uses. With the
+sign-off's value the top's VSS drop was over its share at the pessimistic load, and the sum
+2.50%. On the first grid most of the top's drop lay in the mesh (2.80% on VDD, and 0.86% with M8
+and M9 taken as ideal), which led to the dense mesh and the 25 um pads. On the final floorplan,
+whose M5 and M6 straps were thinned to give the spine's routes room (see Floorplan), the top
+drops 2.49% on VDD at the pessimistic load, over its share, and the two levels 2.79%, over 2.4%.
+The limit is set at peak load, which the sign-off measures below.
 
 The sign-off measures the drop on the final layouts at the activity of the workload run, which
 feeds every tile straddling blocks back to back and so is the peak load. It counts each tile at

@@ -13,6 +13,11 @@ are those that the floorplan writes for the sign-off (``power_sources.toml``): a
 of bumps centred on the die, nine points on three straps under each pad. M8 and M9 take the
 extraction rules' 8.4e-3 and 8.9e-3 kohm/um, as the platform has none.
 
+These runs are of the first floorplan, with a 70.2 um spine and a die 245.16 um high, which holds
+five rows of bumps. The final floorplan, with a 91.8 um spine, is 266.76 um high and holds six
+rows, 48 bumps; the pads of its north and south rows overhang the die, so those bumps are fed at
+six points each.
+
 =====================================================  ========  ========  =====================
 grid                                                   VDD drop  VSS drop  note
 =====================================================  ========  ========  =====================
@@ -40,6 +45,26 @@ keeps a halo of 0.3 um, so that no M5 strap of the spine ends against a tile's M
 The grid costs routing: M5 straps take 25% of M5 in the spine, M6 straps 32% of M6, M7 straps
 25% of M7 over the tiles, and the denser via stacks took 11% of the M3 and M4 capacity in the
 global router's count.
+
+Final floorplan
+---------------
+
+Run top_place_ir_1 (``make BLOCK=zcull_tile final views``, then ``make ir BLOCK=zcull``, on the
+flow files of commit c47cb02) measured the same load on the placement that the final layout
+top_final_13 is built from (place DEF sha256 96df0363...): the 91.8 um spine with the M5 straps
+at 2.16 um and the M6 straps at 5.4 um, and the 8 by 6 array. The top's cells draw 231.5 mW,
+the tiles and SRAMs 656 mW, 883 mW in all.
+
+=====================================================  ========  ========
+load                                                   VDD drop  VSS drop
+=====================================================  ========  ========
+tiles at 74 mW, SRAMs at 2 mW                          2.49%     2.00%
+=====================================================  ========  ========
+
+VDD is over the top's 2.0% share at this load. Its worst node lies in the north-west corner of
+the die (11.2, 262.2 um), under the port strip, where the bump of the corner is a VSS bump and
+the nearest VDD bumps stand 50 um away. The sign-off, at the workload's activity, reads 1.12%
+on VDD and 1.21% on VSS on the final layout (top_signoff_5).
 
 Not checked
 -----------

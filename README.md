@@ -124,9 +124,10 @@ each SRAM through a typical-only Liberty derated by 10%, so they are estimates; 
 reads the tiles as netlists, and the tile's views are within 0.23 ps of its netlist
 (tile_views_1). The top's power and IR figures count each SRAM at 2 mW and are estimates too.
 
-The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.44% on VDD and
-1.95% on VSS. The sign-off's, with each tile at the 20.1 mW of its own workload run, reads 1.12%
-and 1.21% (top_signoff_5).
+The flow's own IR estimate on the placed top, at a flat 74 mW a tile, reads 2.49% on VDD and
+2.00% on VSS (top_place_ir_1, flow files of c47cb02, record "Top power grid"). The sign-off's,
+with each tile at the 20.1 mW of its own workload run, reads 1.12% and 1.21% (top_signoff_5).
+Both were measured on the 8 x 6 array of 48 bumps that the final floorplan carries.
 
 The sign-off command `signoff` (on the machine's PATH) is the project's sign-off; only SIGNOFF
 PASS at every level counts as signed off.
@@ -196,6 +197,12 @@ PASS at every level counts as signed off.
   OpenSTA, and by the router's timer in the timer probe (func mode in timer_probe_1, every mode
   in timer_probe_2), by no other tool.
 - The SRAM has a typical-only Liberty, so every figure on paths through it is an estimate.
+- At the flow's pessimistic load (every input toggling 0.25 times a cycle, 74 mW a tile) the
+  placed top drops 2.49% on VDD, over its 2.0% share, with the worst node in the die's
+  north-west corner (top_place_ir_1); with the tile's 0.30% the two levels reach 2.79% against
+  the 2.4% that the limit allows at peak. The limit is set at peak load, the workload's activity,
+  where the sign-off reads 1.66% at 1.25 times peak. The specification's placed figures of
+  1.68% and 1.97% are of the first floorplan, with a 70.2 um spine and an 8 x 5 array.
 - In one CI run under load the sign-off command's mutant step stopped with "Text file busy"
   before its first bench run; the same step run again passed.
 
