@@ -37,6 +37,47 @@ xprop:
 	if [ $$status -ne 0 ]; then echo "xprop: FAIL (logs in $(XPROP_DIR))"; exit 1; fi; \
 	echo "xprop: PASS"
 
+# The tile's minimum rst length: a tile given one cycle of rst after running from a drawn state
+# must match a tile held in rst for the top's 10 cycles, at each lane setting and start.
+# tile-reset-test gives the first tile no reset, and every run must then fail.
+TILE_RESET_DIR := $(CHECKS)/tile_reset
+TILE_RESET_LANES := 16 4
+TILE_RESET_STARTS := 1 2 3
+tile_reset_sim = $(SIM_EXE) sim $(wildcard rtl/tile/*.sv) tests/tile_reset/zcull_tile_reset_tb.sv \
+  --top zcull_tile_reset_tb -G L=$(1) --seed $(2) --two-state=random:$(2) --two-state-module zcull_tile \
+  $(SIM_THREADS) +pulse=$(3) > $(TILE_RESET_DIR)/$(4).log 2>&1
+
+.PHONY: tile-reset tile-reset-test
+tile-reset:
+	@rm -rf $(TILE_RESET_DIR)
+	@mkdir -p $(TILE_RESET_DIR)
+	@status=0; \
+	for lanes in $(TILE_RESET_LANES); do for start in $(TILE_RESET_STARTS); do \
+	  run=L$${lanes}_start$${start}; \
+	  $(call tile_reset_sim,$$lanes,$$start,1,$$run) || status=1; \
+	  grep -q '^TILE RESET PASS' $(TILE_RESET_DIR)/$$run.log || status=1; \
+	  grep -E '^(tile reset:|error|TILE RESET)' $(TILE_RESET_DIR)/$$run.log | sed "s/^/$$run: /" || \
+	    tail -n 20 $(TILE_RESET_DIR)/$$run.log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "tile-reset: FAIL (logs in $(TILE_RESET_DIR))"; exit 1; fi; \
+	echo "tile-reset: PASS"
+
+tile-reset-test:
+	@rm -rf $(TILE_RESET_DIR)
+	@mkdir -p $(TILE_RESET_DIR)
+	@status=0; \
+	for lanes in $(TILE_RESET_LANES); do for start in $(TILE_RESET_STARTS); do \
+	  run=L$${lanes}_start$${start}_no_reset; \
+	  $(call tile_reset_sim,$$lanes,$$start,0,$$run); \
+	  if grep -q '^TILE RESET FAIL' $(TILE_RESET_DIR)/$$run.log; then \
+	    echo "$$run: caught"; \
+	  else \
+	    echo "$$run: NOT caught"; status=1; \
+	  fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "tile-reset-test: FAIL (logs in $(TILE_RESET_DIR))"; exit 1; fi; \
+	echo "tile-reset-test: PASS"
+
 # the last netlist of a level: the final one, else one written from the last stage's DEF
 NETLIST_STAGES := route cts place scan floorplan
 netlist_stage = $(firstword $(foreach stage,$(NETLIST_STAGES),$(if $(wildcard build/$(BLOCK)/$(stage)/$(BLOCK).def),$(stage))))
