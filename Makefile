@@ -251,7 +251,7 @@ signoff:
 	$(MAKE) BLOCK=zcull final
 	signoff run signoff/zcull.toml $(SIGNOFF_ARGS)
 	$(MAKE) BLOCK=zcull equiv scan-sim views views-check handoff-sdc
-	$(MAKE) xprop bist-sim targets flat-timing stuck-at
+	$(MAKE) xprop bist-sim targets flat-timing stuck-at tile-reset
 
 # hand-off views of both levels in one folder, with their digests
 HANDOFF := build/handoff

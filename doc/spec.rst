@@ -421,7 +421,9 @@ streams) has two register stages, so whatever was launched before the reset has 
 three cycles, while its receiver is still in reset. The maintenance path to the SRAMs is three
 cycles deep and is cleared in the same way. ``clk`` must run while ``rst_n`` is low, because the
 core flip-flops reset synchronously. In test mode the synchronizer is bypassed and the same
-argument holds without its two stages.
+argument holds without its two stages. One cycle of the tile's ``rst`` resets the tile: its two
+input valids are cleared by ``rst`` itself and every other control register by its registered
+copy, so the top's longer reset leaves the tile in the same state (``make tile-reset``).
 
 ``s_axi_aresetn`` is synchronous to ``axi_clk`` and is counted in its cycles, so ``axi_clk_en``
 must keep running while it is low. Every handshake register of the slave is cleared at the first
@@ -431,7 +433,8 @@ has been taken by the ``clk`` domain within it. Four cycles cover both with two 
 
 ``trst_n`` clears every TAP flip-flop asynchronously, so it acts at once, and one ``tck`` period
 is far longer than the clear pulse that the flip-flops need. The TAP has no pipeline to drain,
-and its only crossing into ``clk`` (the BIST request) passes a synchronizer. TMS held high for
+and its only crossing into ``clk`` (the BIST request) passes a synchronizer, which ``trst_n``
+also clears, so a request less than three ``clk`` cycles old can be lost. TMS held high for
 five ``tck`` cycles also resets the TAP. Neither ``trst_n`` nor ``rst_n`` starts a BIST run, and a
 BIST request made while ``rst_n`` is asserted is lost.
 

@@ -65,6 +65,7 @@ step make mutant-proof
 
 # own checks, then the steps started in the background
 step make xprop
+step make tile-reset tile-reset-test
 started=$SECONDS
 wait
 echo "--- waited $((SECONDS - started)) s for the background steps"

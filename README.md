@@ -59,6 +59,9 @@ What is closed:
   unknown control output after reset, the targets that the sign-off command does not measure,
   each macro's place in BIST_FAIL (`make bist-faults`), and a proof that the one surviving mutant without a test (the reset value of the save/restore
   engine's operation kind) cannot change any output after reset (`make mutant-proof`);
+- the tile's one-cycle `rst`: from drawn start states, a tile given one cycle of it matches a tile
+  held in it for 10 cycles, in credits, updates and quad transfers, at L = 16 and L = 4 (`make
+  tile-reset`, record "Own checks on bad inputs", section Tile reset length);
 - the stuck-at fault coverage that the scan chains give on both final netlists, with no fault
   left undecided (`make stuck-at`, run stuck_at_2, record "Stuck-at fault coverage"): 95.30%
   over the chip, 99.20% of the testable faults, where the chain test's faults are credited by
@@ -73,8 +76,8 @@ What is closed:
   against the project's files: every endpoint's and input's slack equal in all 21 files (`make
   handoff-sdc`, runs handoff_sdc_1 and handoff_sdc_2, recorded in "Hand-off constraints");
 - each of those checks seen to fail on a bad input (`make targets-test`, `make flat-timing-test`,
-  `make views-test`, `make handoff-sdc-test`, `make checks-test`, `make stuck-at-test`, and the
-  stuck bits of `make bist-faults`), as the records "Targets outside the sign-off command", "Flat
+  `make views-test`, `make handoff-sdc-test`, `make checks-test`, `make stuck-at-test`, `make
+  tile-reset-test`, and the stuck bits of `make bist-faults`), as the records "Targets outside the sign-off command", "Flat
   timing of the top", "Timing views of both levels", "Hand-off constraints", "Stuck-at fault
   coverage" and "Own checks on bad inputs" show.
 
@@ -228,6 +231,7 @@ their versions. `make model` also needs Debian's `rumur`, and `make stuck-at` De
 | `make targets-test`, `make flat-timing-test`, `make handoff-sdc-test`, `make checks-test` | those checks, and the X, scan shift and equivalence checks, on bad inputs, where they must fail (the last two outside CI) |
 | `make mutant-proof` | equivalence after reset of the mutants in `tests/mutants/cases.txt` with the RTL, and a visible mutant that must be shown different |
 | `make stuck-at`, `make stuck-at-test` | the stuck-at fault coverage of both final netlists in the scan capture model; its engine and script on known and bad inputs |
+| `make tile-reset`, `make tile-reset-test` | the tile's RTL after one cycle of `rst` against a tile held in it for 10 cycles, from drawn start states; and the same without the cycle, where every run must fail |
 | `make timer-probe` | the same paths timed by OpenSTA and by the router's timer, and the cells with inputs on one net (after `make flat-timing` and `make handoff-sdc BLOCK=zcull`) |
 | `make handoff-sdc BLOCK=...` | each mode's constraints resolved on the final layout at every corner for the hand-off, and timed against the project's files |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, SPEF, the LEF and Liberty views of both levels, resolved SDC per mode and corner, chain and BIST tables) in `build/handoff`, with their digests |
@@ -246,7 +250,7 @@ link to a cache folder.
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `lib/` (SRAM, clock gate, synchronizer and fixed buffer wrappers) |
 | `models/` | the simulation model of the 64x64 register file macro |
 | `tb/` | the self-checking testbench and reference model |
-| `tests/` | the X check, scan shift and BIST benches, and the bad-input tests of the target, flat timing, views, hand-off constraints and stuck-at checks, with their own inputs in `tests/cases/` |
+| `tests/` | the X check, scan shift, BIST and tile reset benches, and the bad-input tests of the target, flat timing, views, hand-off constraints and stuck-at checks, with their own inputs in `tests/cases/` |
 | `model/` | Murphi models of the record path |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow library: common stages, and setup, floorplan, clock and ECO files per block |
