@@ -326,7 +326,7 @@ reset              minimum length              effect of this reset alone
                                                and STATUS.done and .rejected; no AXI handshake completes
                                                while it is low. Core traffic goes on, and tiles bypass from
                                                the next block issued.
-``trst_n``         one ``tck`` period           the TAP enters Test-Logic-Reset and ``test_mode`` falls;
+``trst_n``         one ``tck`` period          the TAP enters Test-Logic-Reset and ``test_mode`` falls;
                                                a BIST run already started goes on. ``trst_n``
                                                asserted within three ``clk`` cycles after the
                                                Update-DR of BIST_RUN (the falling ``tck`` edge

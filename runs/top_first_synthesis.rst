@@ -40,8 +40,8 @@ endpoint, from                                  slack    RTL
 ``u_quads.stored``, from ``sc_ready``           -429 ps  ``quad_buffer``: ``sc_ready`` (345 ps of
                                                          690 outside) drives the pop through a
                                                          gate of fanout 119, then the count adder
-``u_port.head_data``, from ``u_port.head_data`` -426 ps  ``port_input`` and ``record_path``: the
-                                                         head's position picks its scoreboard bit,
+``u_port.head_data``, from                      -426 ps  ``port_input`` and ``record_path``: the
+``u_port.head_data``                                     head's position picks its scoreboard bit,
                                                          which gates ``pop`` and the 182-bit load
                                                          enable of the head
 ``credits``, ``u_port.in_ready``,               -353 ps  ``record_path``: the tile's ``blk_credit``
