@@ -85,14 +85,15 @@ What is open: `signoff/pending` lists the flow's own setup figures at the top's 
 stages (-72.6 ps on global-route parasitics, and -0.2 ps on its extraction of the routed
 layout), which the sign-off does not share (+0.99 ps on the same layout). Flat timing of
 `top_final_13` passes in every mode with every endpoint timed and no pin of either level over
-its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on commit 2e77b60 in a clean clone with an empty HOME
-(15 steps in 1,526 s, the views checks of both levels and their bad views, the 32 BIST fault
-runs, the mutant proofs and the stuck-at coverage with its tests among them), rebuilding both
-levels to the same DEFs and the same stuck-at figures as stuck_at_2. The sign-off's function groups,
-and the tile's hand-off constraints with their bad-input test, run beside the flow; the top's
-hand-off constraints run in `make signoff` and `make handoff`, not in CI.
-The record "Top timing closure" shows how the top's timing came from -217 ps to met, and
-"Sign-off runs of the top" the sign-off runs of the top.
+its slew limit, under the top's resolved hand-off constraints (top_flat_13d). CI passed on
+commit 521b44f in a clean clone with an empty HOME (16 steps in 2,091 s, the views checks of
+both levels and their bad views, the 32 BIST fault runs, the mutant proofs, the stuck-at
+coverage with its tests and the tile reset bench with its bad input among them), rebuilding both
+levels to the same DEFs and the same stuck-at figures as stuck_at_2. The sign-off's function
+groups, and the tile's hand-off constraints with their bad-input test, run beside the flow; the
+top's hand-off constraints run in `make signoff` and `make handoff`, not in CI. The record "Top
+timing closure" shows how the top's timing came from -217 ps to met, and "Sign-off runs of the
+top" the sign-off runs of the top.
 
 ## Targets and results
 
