@@ -870,5 +870,5 @@ hand-off constraints                               one resolved file per mode an
                                                    (handoff_sdc_1, handoff_sdc_2, handoff_sdc_3)
 release run from a clean checkout                  SIGNOFF PASS at both levels under the release
                                                    bars, same layouts (commits f45a612, 959fd30,
-                                                   f6fb20f, c924379 and f3c2339)
+                                                   f6fb20f, c924379, f3c2339 and 79dd552)
 =================================================  =================================================

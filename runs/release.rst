@@ -9,6 +9,41 @@ the project's own checks:
 
   make signoff SIGNOFF_ARGS="--release -j 6"
 
+Commit 79dd552
+--------------
+
+The sixth release run, from a fresh clone of commit 79dd552, is the first whose ``make signoff``
+also runs the tile reset bench. It started at 10:51 and ended at 13:47 (176 minutes, the flow at
+8 threads; CI had finished before it began, and no other run shared the machine) with exit
+status 0, and rebuilt both final layouts to the same DEFs, ``4e15be86...`` and ``120e7c8a...``.
+The sign-off command found no lock file beside the clone, so its lock group was not applicable
+and one group fewer passed than in the run of f3c2339.
+
+=================================  ===================================================
+step                               result
+=================================  ===================================================
+tile sign-off, release bars        SIGNOFF PASS, 26 groups pass, 28 recorded figures
+                                   within the record's bar
+tile equivalence and scan shift    pass
+tile views against the netlist     pass, optimistic by 0.23 ps and pessimistic by
+                                   0.63 ps at most
+tile hand-off constraints          pass, 9 of 9 files time as their sources
+top sign-off, release bars         SIGNOFF PASS, 29 groups pass, 29 recorded figures
+                                   within the record's bar
+top equivalence and scan shift     pass
+top views against the netlist      pass, optimistic by 0.24 ps and pessimistic by
+                                   19.18 ps at most
+top hand-off constraints           pass, 12 of 12 files time as their sources
+no unknown control output          pass
+BIST on the final netlist          pass
+targets                            all 9 met
+flat timing                        pass under the resolved files, setup +0.2 ps and
+                                   hold +7.2 ps, worst clock pin 120.9 ps at SS
+stuck-at coverage                  pass, the figures of stuck_at_2 (95.30% over the
+                                   chip, 99.20% of the testable faults)
+tile reset                         pass, six runs with one cycle of ``rst``
+=================================  ===================================================
+
 Commit f3c2339
 --------------
 

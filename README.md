@@ -23,14 +23,14 @@ the 34.5 ps that the sign-off allows of the mean clock arrival. The run before i
 `top_signoff_4` on `top_final_12`, had failed only there (48 registers up to 44.8 ps early);
 see the record "Sign-off runs of the top".
 
-The latest release run, from a clean clone of commit f3c2339
-(`make signoff SIGNOFF_ARGS="--release -j 6"`, 135 minutes, record "Release run from a clean
+The latest release run, from a clean clone of commit 79dd552
+(`make signoff SIGNOFF_ARGS="--release -j 6"`, 176 minutes, record "Release run from a clean
 checkout"), rebuilt both final layouts to the same DEFs and gave SIGNOFF PASS at both levels
 under the release bars, and every own check in it passed: the views checks and the hand-off
 constraints of both levels, flat timing under the resolved files with their layout digest
-(+0.2 ps setup, +7.2 ps hold, slew within limits) and the stuck-at coverage with the figures of
-stuck_at_2 among them. The release runs of commits f45a612, 959fd30, f6fb20f and c924379 had done
-the same with fewer own checks.
+(+0.2 ps setup, +7.2 ps hold, slew within limits), the stuck-at coverage with the figures of
+stuck_at_2 and the tile reset bench among them. The release runs of commits f45a612, 959fd30,
+f6fb20f, c924379 and f3c2339 had done the same with fewer own checks.
 
 RTL freeze was declared at commit f9dac11. One RTL change followed, commit 0a67f4a, for the 11.6 ps
 setup miss of the top's sign-off run `top_signoff_2` (copies of the port slots' read pointer and
@@ -40,7 +40,8 @@ or a failing test, named in its commit.
 Figures of the top come from the layout `top_final_13`, built from the files of commit e6a19f9
 (later commits change no input of it), its whole sign-off run `top_signoff_5`, short run
 `top_el_13` and flat timing run `top_flat_13d`; the tile's from its sign-off run. The release
-runs of commits f45a612, 959fd30, f6fb20f, c924379 and f3c2339 gave the same figures at both levels.
+runs of commits f45a612, 959fd30, f6fb20f, c924379, f3c2339 and 79dd552 gave the same figures at
+both levels.
 
 What is closed:
 
